@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who worked concrete cases through it. A second round of cases
+followed later, on the same plan. Each row below gives a failing case that
+held for the plan, how the design answers it, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The lanes' clock gates also stopped the port A capture registers, so the
+       noise read and window copy, which run with no beats, captured stale
+       words, and APB readout in the spare cycles was never captured.
+     - high
+     - One port A arbiter (accumulation, then search, then APB), and capture
+       registers clocked in every cycle after a port A read.
+     - ``workload`` and ``readout``: copy and threshold checked right after the
+       last beat with ``corr_valid`` low; CIR reads during accumulation.
+   * - R2
+     - An odd fit start spans five words, two in one bank; with bit masks tied
+       high the write-back took three cycles and the loop 14.
+     - high
+     - Per-tap bit masks and a two-group fit frame; the loop is 12 cycles for
+       odd and even starts (specification, section Search loop).
+     - Loop-length assertion in the RTL, exercised by ``odd_even`` and
+       ``workload``.
+   * - R3
+     - A reset of one domain alone corrupted the FIFO (stale entries read
+       again) or let an APB write land 40 cycles after a core reset.
+     - high
+     - Both FIFO sides held in reset by either reset; a synchronized
+       correlator-reset level clears the read side synchronously; APB answers
+       with ``apb_pslverr`` while the core is in reset; minimum reset lengths.
+     - ``reset_core``, ``reset_corr``, ``reset_apb``, ``reset_all``.
+   * - R4
+     - A search could overwrite the record store while ``report_ready`` held
+       the previous report.
+     - high
+     - An arm is accepted only when no accumulation, search or report is
+       pending.
+     - ``arming``: ``report_ready`` held low across the end of a search.
+   * - R5
+     - Back-to-back short accumulations missed the 1,100-cycle latency.
+     - medium
+     - Same arming rule, so a search never waits for the residual store.
+     - ``arming``: a 1-symbol accumulation armed at the earliest accepted
+       cycle, latency checked.
+   * - R6
+     - A rescan from the template's first group missed a crossing that lay
+       before it.
+     - medium
+     - A rescan starts at the group of ``max(0, min(c, s) - 1)``; the model
+       checks that this equals a full rescan.
+     - ``configs`` case ``r6_early_crossing``; model self-test.
+   * - R7
+     - Window and noise taps outside the written symbol read unwritten words.
+     - medium
+     - Taps taken modulo the symbol length; window plus noise at most the
+       symbol length; other settings refused at the arm.
+     - ``configs`` cases ``window_wrap``, ``noise_wrap``; ``arming`` case
+       ``refused_512``.
+   * - R8
+     - The input-rate limit had no margin and could not see a lost beat.
+     - medium
+     - Rate measured while armed at 8.012 ns, and lost beats counted.
+     - ``workload`` prints ``input_msps`` and ``dropped_beats``.
+   * - R9
+     - The residual strip's central gap could not hold the record store.
+     - medium
+     - The record store sits in the middle band beside the search control.
+     - Placement run record: gap utilization and congestion map.
+   * - R10
+     - ``SUB_TAPS`` = 2 cost four cycles per component.
+     - medium
+     - ``SUB_TAPS`` sets only the subtraction width; the fit stays at four taps
+       a cycle.
+     - Specification, section Search loop; loop-length assertion.
+   * - R11
+     - The plan's utilization differed from sign-off's ``utilisation_pct``.
+     - medium
+     - Utilization defined as cell area over the core less the macros.
+     - The floorplan check script, at the floorplan and on the final layout.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Tap 0 was whichever beat the core took first after an asynchronous arm,
+       so reported delays moved by whole beats between identical runs.
+     - high
+     - Tap 0 is the first beat after ``corr_valid`` rises once the correlator
+       side has seen the arm; a running burst is ignored; the FIFO is emptied
+       while not armed.
+     - ``readout``: a burst already running at the arm.
+   * - S2
+     - Pre-shift by truncation built a DC offset over 1,024 symbols that set
+       the threshold about 16 times too high.
+     - high
+     - Round half to even in the RTL and the model.
+     - ``long``; model self-test against unquantized arithmetic.
+   * - S3
+     - A correlator reset alone during an accumulation shifted the rest of it
+       by the dropped beats and was reported as good; it also cleared core-side
+       flops asynchronously.
+     - high
+     - The read side learns of the reset through a synchronizer, clears
+       synchronously, and ends the accumulation with ``ABORTED``.
+     - ``reset_corr``.
+   * - S4
+     - The fit near a window edge read residual words that the current search
+       never wrote.
+     - medium
+     - Taps outside the window read as zero and are never written.
+     - ``edges``: ``edge_low`` and ``edge_high`` after ``long_window``.
+   * - S5
+     - A search with no crossing had no defined report, which could hang the
+       timestamp unit and every later arm.
+     - medium
+     - One first-path record is always sent; with no crossing it has ``VALID``
+       clear and ``LAST`` set.
+     - ``edges`` case ``no_crossing``, then an accepted arm.
+   * - S6
+     - Settings written after an arm could change the running measurement and
+       bypass the arm check.
+     - medium
+     - Writes to settings, template and gains are refused with
+       ``apb_pslverr`` from an accepted arm until its search ends.
+     - ``arming``: writes in each phase.

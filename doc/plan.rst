@@ -1,0 +1,509 @@
+Phalaborwa-CIR specification
+============================
+
+Phalaborwa-CIR accumulates the correlator output of a UWB receiver into a
+channel impulse response (CIR), finds the first path and up to 16
+multipath components in it, and reports them to the timestamp unit. It is
+one flat block, ``cir_top``, in IHP SG13G2, with eight SRAM macros and a
+planned 32,000 cells, clocked at 137 MHz. A 96-bit bus of the second
+receive chain passes through it on the correlator clock.
+
+The ports, registers and the outcome of every request are in the
+interface document (Phalaborwa-CIR interface). This document gives the
+function to the bit, the units and their pipelines, the clocking and
+resets, the floorplan, and the sizes and margins derived from them.
+
+Function
+--------
+
+The arithmetic below is exact. The reference model (``model/``) and the
+RTL follow it to the bit, and the testbench compares them.
+
+Notation. ``sat16(x)`` limits ``x`` to -32,768 to 32,767. ``x >>> n`` is an
+arithmetic right shift (floor division by ``2**n``). ``|x|`` of -32,768 is
+32,768. All taps are complex, with I and Q processed alike and
+independently unless said otherwise.
+
+Pre-shift
+~~~~~~~~~
+
+Each 10-bit input sample ``x`` is divided by ``2**s``, where ``s`` is
+``PRESHIFT``, and rounded to the nearest integer, with ties to even. For
+``s`` = 0 the sample is unchanged. For ``s`` > 0, with ``q = x >>> s`` and
+``r = x - q * 2**s``, the result is ``q + 1`` when ``r > 2**(s-1)`` or when
+``r = 2**(s-1)`` and ``q`` is odd, and ``q`` otherwise. Truncation would add
+a mean error of almost half an LSB per symbol, which over 1,024 symbols
+grows into a DC offset larger than the noise floor. Ties to even leave no
+mean error on zero-mean input.
+
+Accumulation
+~~~~~~~~~~~~
+
+A symbol has ``L`` taps (``SYMBOL_TAPS``), so it takes ``L/4`` beats. The
+accumulation takes ``N * L/4`` beats for ``N`` symbols (``SYMBOL_COUNT``),
+starting at the burst start defined in the interface document. Beat ``b``
+of the accumulation carries taps ``4k`` to ``4k+3`` of symbol ``n``, with
+``k = b mod (L/4)`` and ``n = b div (L/4)``. For each tap ``t``:
+
+* symbol 0: ``acc[t] = pre-shifted sample``;
+* later symbols: ``acc[t] = sat16(acc[t] + pre-shifted sample)``.
+
+Saturation is sticky in effect: once a tap has saturated, later samples
+may bring it back into range, exactly as the formula says.
+
+Magnitude
+~~~~~~~~~
+
+The magnitude of a tap with components ``I`` and ``Q`` is
+``max(|I|, |Q|) + (min(|I|, |Q|) >>> 1)``, an unsigned value of at most
+49,152. The same formula, on wider values, gives the magnitude of a fit
+result.
+
+Noise floor and threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``W0`` = ``WINDOW_START``, ``R`` = ``NOISE_TAPS`` and ``F`` =
+``THRESHOLD_FACTOR``, the noise region is the ``R`` symbol taps
+``(W0 - R + i) mod L`` for ``i`` = 0 to ``R - 1``, which end just before the
+window and may wrap past tap 0. The threshold is::
+
+    mean      = (sum of the magnitudes of the noise region) >>> log2(R)
+    threshold = (mean * F) >>> 4
+
+The threshold has 20 bits. A tap crosses when its magnitude is strictly
+greater than the threshold.
+
+Window and residual
+~~~~~~~~~~~~~~~~~~~
+
+With ``W`` = ``WINDOW_TAPS``, the residual ``r[i]`` for window taps ``i``
+= 0 to ``W - 1`` starts as the accumulated tap ``(W0 + i) mod L``. Taps
+outside the window (``i < 0`` or ``i >= W``) read as zero in the scan, the
+peak search and the fit, whatever the residual store holds there, and
+are never written. A result therefore depends only on the current
+window.
+
+Leading-edge scan
+~~~~~~~~~~~~~~~~~
+
+The crossing ``c`` is the smallest window tap whose magnitude crosses the
+threshold. If there is none, the search ends. The peak ``p`` is the tap of
+largest magnitude among ``c`` to ``c + 7``, the earliest on a tie (taps
+outside the window read as zero and cannot win, since tap ``c`` crosses).
+
+The first scan, on the residual as copied, gives the first-path record:
+``CROSSING_TAP = c`` and ``PEAK_TAP = p``.
+
+Template fit
+~~~~~~~~~~~~
+
+The template has eight phases ``q`` = 0 to 7 of eight real coefficients
+``h[q][k]`` (``TEMPLATE``), and a gain ``g[q]`` for each phase (``GAIN``).
+Phase ``q`` models a pulse whose centre lies ``3 + q/8`` taps after its
+first tap. The fit starts at ``s = p - 3``, so its span is window taps
+``s`` to ``s + 7``, and ``x[k] = r[s + k]`` (zero outside the window). For
+each phase::
+
+    C[q]  = sum over k of h[q][k] * x[k]          (27-bit signed, exact)
+    m[q]  = magnitude of C[q]
+
+The chosen phase ``b`` is the smallest ``q`` with the largest ``m[q]``. The
+amplitude is::
+
+    A = sat16((C[b] * g[b] + 2**16) >>> 17)
+
+A gain of ``round(2**24 / E)``, where ``E`` is the sum of the squares of the
+phase's coefficients, makes ``A`` the least-squares amplitude in units of
+the residual, for a template scaled so that 128 stands for one.
+
+Subtraction
+~~~~~~~~~~~
+
+For each ``k`` = 0 to 7 with ``s + k`` in the window::
+
+    r[s + k] = sat16(r[s + k] - ((A * h[b][k] + 64) >>> 7))
+
+The component record gets ``DELAY = 8 * p + b``, ``AMPLITUDE = A`` and the
+next ``INDEX``.
+
+Search loop
+~~~~~~~~~~~
+
+After each subtraction the residual is scanned again, and the loop repeats
+until a scan finds no crossing or 16 components have been found. After
+the sixteenth component no scan is made. The result of each scan is
+defined as if the whole window were scanned again. The RTL starts a
+rescan at the 8-tap group that holds tap ``max(0, min(c, s) - 1)``, where
+``c`` is the previous crossing, because no earlier tap has changed and no
+earlier tap crossed. This gives the same crossing as a full scan under the
+base rule and under the two-tap rule of the first late change alike. A
+crossing that is not reduced below the threshold by its subtraction is
+found again, and the loop fits around it again.
+
+Units
+-----
+
+Each unit is one module in its own file under ``rtl/``. SRAMs, clock gates
+and synchronizers are reached only through the wrappers
+``cir_sram_2p_256x32``, ``cir_sram_1p_64x64``, ``cir_clock_gate``,
+``cir_sync`` and ``cir_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``cir_ingest_fifo``
+     - corr to core
+     - Asynchronous FIFO of 8 entries of 81 bits (the beat and a burst-start
+       flag), Gray pointers through synchronizers, burst-start detection and
+       drop counter on the correlator side
+   * - ``cir_pass_through``
+     - corr
+     - Two register stages on the 96-bit bus
+   * - ``cir_accumulator``, ``cir_accumulator_lane`` (four)
+     - core
+     - Measurement state (armed, slot, beat and symbol counters), pre-shift,
+       read, add, saturate and write, and the port A arbiter of the four
+       accumulator banks
+   * - ``cir_noise_floor``
+     - core
+     - Sum of magnitudes over the noise region and the threshold
+   * - ``cir_residual_store``
+     - core
+     - Four single-port residual banks, their capture registers, write data and
+       per-tap bit masks
+   * - ``cir_edge_scan``, ``cir_crossing_test``
+     - core
+     - Eight magnitudes a cycle, the crossing test (its own module), the
+       earliest crossing and its local peak
+   * - ``cir_template_fit``
+     - core
+     - Correlation with the eight phases, four taps a cycle, phase choice and
+       amplitude
+   * - ``cir_subtract``
+     - core
+     - ``SUB_TAPS`` products, subtractions and saturations a cycle
+   * - ``cir_search_control``
+     - core
+     - Sequences the noise estimate, window copy, scans, fits and subtractions,
+       and writes the records
+   * - ``cir_report``
+     - core
+     - The 17-record store and the report port
+   * - ``cir_apb_bridge``
+     - APB to core
+     - APB slave and the request and acknowledge handshake into the core
+   * - ``cir_registers``
+     - core
+     - Register map, arm check, settings lock, status and interrupt source
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The accumulator serves the search through a read port. The search raises
+``search_rd_req`` with a beat address ``search_rd_addr`` (0 to 126, taps
+``4k`` to ``4k+3`` of the readout slot). Exactly two cycles later
+``search_rd_valid`` is high and ``search_rd_data[127:0]`` holds tap
+``4k+j`` in bits ``32j+31:32j`` (I in the low half). Search reads take port
+A ahead of APB reads, and no accumulation runs during a search, so the
+latency is fixed. ``acc_done`` pulses for one cycle when an accumulation
+ends, after its last write, and starts the search.
+
+The settings reach the search units as plain buses from
+``cir_registers``. They need no copy at the arm, because the registers
+refuse writes while a measurement runs. The template is a 512-bit bus
+(coefficient ``k`` of phase ``q`` in bits ``64q+8k+7:64q+8k``) and the gains
+a 128-bit bus (phase ``q`` in bits ``16q+15:16q``).
+
+``cir_report`` holds the records that ``cir_search_control`` writes, and
+gives ``cir_registers`` a read port by record number. It reports
+``report_pending`` while records wait.
+
+Pipelines and latency
+---------------------
+
+Accumulator
+~~~~~~~~~~~
+
+Each lane takes one beat a cycle. It issues the port A read of the tap's
+word, captures ``DOUT`` in a register at the macro's pins in the next
+cycle, adds and saturates in the cycle after, and writes through port B in
+the cycle after that. A tap is read again only one symbol (at least 16
+beats) later, so the three-cycle read-to-write distance needs no bypass.
+The first symbol writes without reading.
+
+Since ``core_clk`` is faster than ``corr_clk``, at least one core cycle in
+eleven has no beat. Port A serves, in this order, the accumulation, the
+search, and APB reads of the CIR, so APB reads use only the spare cycles
+and never stall the accumulation.
+
+Search loop
+~~~~~~~~~~~
+
+A 16-tap frame, the two 8-tap groups that hold taps ``s`` to ``s + 7``,
+is read in two cycles, one word from each residual bank per cycle. The
+loop, at ``SUB_TAPS`` = 4, counted in core cycles from the first read of
+the frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Read group ``s div 8``
+   * - 1
+     - Read the next group; capture the first
+   * - 2
+     - Capture the second group
+   * - 3
+     - Select taps ``s`` to ``s + 7`` (zero outside the window); products of taps 0 to 3 with all eight phases
+   * - 4
+     - Products of taps 4 to 7; sum of the first four
+   * - 5
+     - Sum of the last four; ``C`` of every phase
+   * - 6
+     - Magnitudes of the eight ``C``
+   * - 7
+     - Choice of the phase, with ``C`` and ``g`` of the chosen phase
+   * - 8, 9
+     - Amplitude product, round and saturate
+   * - 10
+     - Products and subtractions for taps 0 to 3; write
+   * - 11
+     - Products and subtractions for taps 4 to 7; write, the last template write
+   * - 12
+     - The last write is in the bank
+
+The bound of 12 cycles from the first frame read to the last template
+write holds for odd and even starts alike. An odd start spans five words,
+two of them in one bank, but taps ``s`` to ``s + 3`` lie in three words of
+three different banks, and so do taps ``s + 4`` to ``s + 7``. The word
+shared by the two halves is written twice, each time with the bit masks
+of its own tap. For ``SUB_TAPS`` = 2 the products and subtractions take four
+cycles, so the loop is 14 cycles. For ``SUB_TAPS`` = 8 the eight products
+fit one cycle, but an odd start still needs two write cycles, so the loop
+is 11 cycles for an even start and 12 for an odd one.
+
+The fit always works four taps a cycle, whatever ``SUB_TAPS`` is.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Core cycles after the last beat of the last symbol, for a 256-tap window,
+a 64-tap noise region and 16 components at ``SUB_TAPS`` = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - FIFO and accumulator drain
+     - 10
+   * - Noise region (16 reads) and threshold
+     - 20
+   * - Window copy, 4 taps a cycle
+     - 64
+   * - First scan, 8 taps a cycle
+     - 36
+   * - 16 iterations of rescan (at most 36) and loop (12)
+     - 768
+   * - Last report beat
+     - 40
+   * - Total
+     - 938 of 1,100
+
+A 256-tap noise region adds 48 cycles, and ``SUB_TAPS`` = 2 adds 32. Both
+together still leave over 60 cycles of the 1,100.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_acc_bank0`` to ``u_acc_bank3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um
+     - Tap ``4k+j`` in bank ``j``, slot ``z`` at addresses ``128z`` to
+       ``128z + 127``; port A reads, port B writes; I in bits 15:0
+   * - ``u_res_bank0`` to ``u_res_bank3``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist, 784.48 x 64.36 um
+     - Window taps ``2w`` (bits 31:0) and ``2w+1`` (bits 63:32) in word ``w``, word
+       ``w`` in bank ``w mod 4`` at address ``w div 4``
+
+The macros give read data 5.25 to 5.5 ns after the clock at the slow
+corner. With a 7.299 ns period, 3% uncertainty (0.219 ns) and the capture
+register's setup, about 1.3 ns is left for the wire. So every ``DOUT`` bit
+goes straight into a capture register placed at its pin, with no logic in
+between. The inputs of the macros need up to 1.05 ns of hold at the slow
+corner, which the flow repairs. BIST inputs are tied inactive, ``A_DLY``
+and ``B_DLY`` are tied to 1, the accumulator banks' bit masks are all ones,
+and the residual banks' are driven per tap.
+
+The two-port macro does not define a read and a write of one address in
+the same cycle. The block never does that: the accumulation writes only
+its own slot, and every read of port A during an accumulation is of the
+other slot or of a tap that was written at least one symbol earlier.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 7.299 ns
+     - Accumulator, search, report, registers, FIFO read side, and the core side of the APB handshake
+   * - ``corr_clk``
+     - 8.012 ns
+     - FIFO write side, burst detection, drop counter, pass-through
+   * - ``apb_pclk``
+     - 20 ns
+     - APB bridge and ``irq``
+
+The clocks are asynchronous. These signals cross, each through a
+two-flop ``cir_sync`` unless said otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - FIFO write pointer
+     - corr to core
+     - Gray code, three flops (see below)
+   * - FIFO read pointer
+     - core to corr
+     - Gray code
+   * - FIFO entries
+     - corr to core
+     - Held data, read only below the synchronized write pointer
+   * - Armed level
+     - core to corr
+     - Level
+   * - Correlator side in reset
+     - corr to core
+     - Level
+   * - Drop counter
+     - corr to core
+     - Gray code
+   * - APB request
+     - APB to core
+     - Four-phase handshake; address and data held
+   * - APB acknowledge
+     - core to APB
+     - Four-phase handshake; read data held
+   * - Core in reset
+     - core to APB
+     - Level
+   * - Interrupt
+     - core to APB
+     - Level
+
+Each reset port is asserted asynchronously and released through a
+``cir_reset_sync`` of two flops in each domain that it resets. With
+``test_mode`` high the synchronizers pass the port through.
+
+The write side of the FIFO is reset by ``corr_rst_n`` or ``core_rst_n``,
+through a synchronizer on ``corr_clk``. The read side is reset
+asynchronously by ``core_rst_n`` only. A correlator reset reaches it as a
+synchronized level, which empties the read side synchronously and ends an
+armed accumulation with ``ABORTED``. The write pointer is synchronized
+through three flops, one more than that level, so the read side always
+sees the reset no later than the pointer's jump to zero and never reads
+an entry twice. No core register is cleared asynchronously by
+``corr_rst_n``.
+
+The APB handshake is four-phase, and the bridge raises a request only
+while the synchronized acknowledge is low, so a handshake that an APB
+reset cuts short completes in order. The address and write data are held
+in registers without a reset, so they are stable while the core samples
+them.
+
+Minimum reset lengths are in the interface document, section Resets. Each
+covers the synchronizers and handshakes that the reset must clear: 80 ns
+is four ``apb_pclk`` cycles, enough for the bridge to see a core reset
+through two flops with one cycle to spare, and 40 ns is five
+``corr_clk`` cycles, enough for the core to see a correlator reset.
+
+Power, clocks and test
+----------------------
+
+Each clock has its own tree. The core tree also drives the twelve macro
+clock pins, which must arrive no later than their capture registers. The
+tree has at most 8 sinks a buffer, since the cells' fanout limit is 8.
+
+Clock gates (``cir_clock_gate`` around ``sg13g2_slgcp_1``, test enable from
+``scan_en``) stop the accumulator lanes' arithmetic when no beat is
+available, the fit and subtraction when no search runs, and the settings,
+template and gain registers between writes. The port A capture registers
+are clocked in every cycle after a port A read, whatever the lanes' gates
+do.
+
+Every flop is a scan flop. Chains are formed per clock domain, so no
+lockup latch is needed: chains 0 to 11 on ``core_clk``, 12 to 14 on
+``corr_clk`` and 15 on ``apb_pclk``, stitched by location after global
+placement. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long side east-west. Utilization, in this
+specification, is the standard-cell area of the scan-inserted netlist at
+the floorplan over the core area less the macro outlines. The outline is
+set at RTL freeze so that this is 46%. Note that sign-off's
+``utilisation_pct`` counts the macros too, and reads about 60% for the same
+layout. The first guess is a core of about 2,150 x 1,075 um: the eight
+macros cover 587,000 um2 of its 2,311,000 um2.
+
+* Accumulator strip along the north edge: ``acc0`` and ``acc1`` on the north
+  core edge, ``acc2`` and ``acc3`` below them, with their pins facing the
+  channel between the rows, where the four lanes sit, each under its own
+  bank. The west pair is flush with the west edge and the east pair with
+  the east edge.
+* The gap in the middle of the accumulator strip holds the ingest FIFO
+  under the north correlator pins and both pass-through stages. The
+  correlator clock domain lives only there.
+* Residual strip along the south edge, built the same way, with the
+  capture and write registers in its channel.
+* The middle band holds the scan engine, the noise-floor estimator, the
+  template fit, the subtraction, the search control and the record store.
+* The gap in the middle of the residual strip holds the registers, the
+  report output stage and the APB bridge, under the south pins.
+* The pass-through pins are on the west and east edges, level with the
+  accumulator rows, and the bus runs over the accumulator strip on
+  Metal5.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
+Metal5 stripes and vertical TopMetal1 stripes, with the supply pins on
+TopMetal1. Metal5 stripes cross every macro to strap its supply pins.
+TopMetal2 is left to the chip. Static IR drop is at most 3% on VDD and on
+VSS, with the block fed at its TopMetal1 pins.
+
+Late changes
+------------
+
+The netlist freezes at base sign-off, and two changes follow as ECOs on
+the routed database, each adding or resizing at most 200 cells and moving
+at most 400.
+
+1. The leading-edge test accepts a crossing only where two adjacent taps
+   cross, including across word and group boundaries. The crossing is the
+   earlier tap of the pair. ``cir_crossing_test`` already receives the
+   magnitude of the tap that follows its group, so the change stays inside
+   that module.
+2. A sticky accumulator-saturation flag in ``STATUS`` bit 11, set when any
+   addition of the accumulation saturates, and cleared by writing 1.
+
+Spare gates are placed near the crossing test and near the status
+register, and spare scan flops on core clock leaves, from the first
+placement.
