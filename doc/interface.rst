@@ -191,7 +191,8 @@ Component record (``KIND`` = 1):
      - Component number, 0 to 15, in the order found
    * - 43:32
      - ``DELAY``
-     - Delay in eighths of a tap from window tap 0: eight times the peak tap plus the template phase
+     - Eight times the peak tap plus the template phase. The pulse centre lies
+       at window tap ``(DELAY - 4) / 8``
    * - 31:16
      - ``AMPLITUDE_Q``
      - Complex amplitude, Q, two's complement
@@ -200,8 +201,8 @@ Component record (``KIND`` = 1):
      - Complex amplitude, I, two's complement
 
 Window taps count from ``WINDOW_START``. Window tap ``i`` is symbol tap
-``(WINDOW_START + i) mod SYMBOL_TAPS``. To turn a delay into time, add
-``8 * WINDOW_START`` and multiply by the tap period divided by eight.
+``(WINDOW_START + i) mod SYMBOL_TAPS``. To turn a delay into time, subtract 4,
+add ``8 * WINDOW_START`` and multiply by the tap period divided by eight.
 
 APB
 ---
@@ -301,7 +302,9 @@ Reset values apply after ``core_rst_n``.
      - ``SYMBOL_TAPS``
      - RW, locked
      - 508
-     - Bits 8:0, taps per symbol: a multiple of 4 from 64 to 508
+     - Bits 8:0, taps per symbol: a multiple of 4 from 64 to 508. Since the
+       window and noise region need at least 80 taps, the shortest symbol that
+       can be armed has 80
    * - 0x014
      - ``SYMBOL_COUNT``
      - RW, locked

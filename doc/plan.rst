@@ -48,8 +48,8 @@ of the accumulation carries taps ``4k`` to ``4k+3`` of symbol ``n``, with
 * symbol 0: ``acc[t] = pre-shifted sample``;
 * later symbols: ``acc[t] = sat16(acc[t] + pre-shifted sample)``.
 
-Saturation is sticky in effect: once a tap has saturated, later samples
-may bring it back into range, exactly as the formula says.
+Saturation is not sticky: once a tap has saturated, later samples may
+bring it back into range, exactly as the formula says.
 
 Magnitude
 ~~~~~~~~~
@@ -99,8 +99,11 @@ Template fit
 
 The template has eight phases ``q`` = 0 to 7 of eight real coefficients
 ``h[q][k]`` (``TEMPLATE``), and a gain ``g[q]`` for each phase (``GAIN``).
-Phase ``q`` models a pulse whose centre lies ``3 + q/8`` taps after its
-first tap. The fit starts at ``s = p - 3``, so its span is window taps
+Phase ``q`` models a pulse whose centre lies ``2.5 + q/8`` taps after its
+first tap, so the eight phases cover centres from half a tap before the
+peak to three eighths of a tap after it. The choice below compares
+correlations that are not normalized, so the phases of a template must
+have equal energy to within about 1%. The fit starts at ``s = p - 3``, so its span is window taps
 ``s`` to ``s + 7``, and ``x[k] = r[s + k]`` (zero outside the window). For
 each phase::
 
@@ -114,7 +117,8 @@ amplitude is::
 
 A gain of ``round(2**24 / E)``, where ``E`` is the sum of the squares of the
 phase's coefficients, makes ``A`` the least-squares amplitude in units of
-the residual, for a template scaled so that 128 stands for one.
+the residual, for a template scaled so that 128 stands for one. The gain's
+rounding limits the amplitude's accuracy to about 0.1%.
 
 Subtraction
 ~~~~~~~~~~~
@@ -124,7 +128,7 @@ For each ``k`` = 0 to 7 with ``s + k`` in the window::
     r[s + k] = sat16(r[s + k] - ((A * h[b][k] + 64) >>> 7))
 
 The component record gets ``DELAY = 8 * p + b``, ``AMPLITUDE = A`` and the
-next ``INDEX``.
+next ``INDEX``. The pulse centre lies at window tap ``(DELAY - 4) / 8``.
 
 Search loop
 ~~~~~~~~~~~
@@ -315,8 +319,9 @@ a 64-tap noise region and 16 components at ``SUB_TAPS`` = 4:
    * - Total
      - 938 of 1,100
 
-A 256-tap noise region adds 48 cycles, and ``SUB_TAPS`` = 2 adds 32. Both
-together still leave over 60 cycles of the 1,100.
+A 256-tap noise region (which allows a window of at most 252 taps) adds
+48 cycles, and ``SUB_TAPS`` = 2 adds 32. Both together still leave over 60
+cycles of the 1,100.
 
 Memories
 --------
