@@ -1,0 +1,16 @@
+# Tool commands
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# Synthesis reads its settings from the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Each layout stage is one script in a fresh session
+PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# Versions that every stage digest records
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1)
