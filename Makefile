@@ -1,0 +1,127 @@
+# Phalaborwa-CIR build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN ?= cir_top
+BUILD_DIR ?= build/$(DESIGN)
+THREADS ?= 4
+SUB_TAPS ?= 4
+DESIGN_JSON ?= design.json
+SDC_FILE ?= constraints/$(DESIGN)_func.sdc
+SDC_READ_DIR ?= /opt/signoff
+DIE_WIDTH ?= 2190
+STAGE_TIMEOUT ?= 5400
+
+include tools/tools.mk
+
+# RTL sources from the design description
+RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+# Kit views: the platform's cells and the kit's SRAM macros
+# The platform's copy of the 64x64 Liberty gives its outputs a load limit of
+# 6.4e-14 pF, which no wire meets, so the macros' views come from the kit.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Cells kept out of synthesis
+# The platform's list, scan flops (the flow swaps them in), three-state drivers,
+# latches and delay cells. The clock gate stays usable where the RTL instantiates it.
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+  sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl* sg13g2_antennanp
+
+# Modules kept whole in synthesis
+# The crossing test is pure logic, so only a kept border leaves its gates named
+# by their path, which the spare cells and the first late change look for.
+KEEP_MODULES := cir_crossing_test
+
+SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
+FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
+PLACED_DB := $(BUILD_DIR)/place/placed.odb
+REPORT_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+export DESIGN BUILD_DIR THREADS SUB_TAPS SDC_FILE SDC_READ_DIR DIE_WIDTH RTL_FILES PLATFORM_DIR
+export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS CLOCK_GATE_CELL DONT_USE_CELLS KEEP_MODULES SYNTH_NETLIST
+export LEF_FILES := $(TECH_LEF) $(CELL_LEFS)
+export SLOW_LIB_FILES := $(SLOW_LIBS)
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl
+REPORT_SCRIPTS := flow/report.tcl flow/utilization.tcl flow/image.tcl
+VIEWS := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS)
+
+# Write a stage digest of file contents and settings
+# The file is replaced only when the digest changes, so a fresh checkout with
+# new dates reruns nothing.
+define digest
+	@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run one step, logged and bounded in time
+run_step = timeout $(STAGE_TIMEOUT) $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
+
+# Report a saved stage and draw it
+define stage_report
+	$(call run_step,env STAGE=$(1) STAGE_DB=$(2) $(PNR) flow/report.tcl,report_$(1))
+	$(call run_step,env STAGE=$(1) STAGE_DEF=$(basename $(2)).def QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl,image_$(1))
+endef
+VIEWER := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: all synth floorplan place cts route finish ci-flow check-flow clean FORCE
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACED_DB)
+
+# Synthesis
+$(BUILD_DIR)/synth/synth.digest: FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call digest,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(VIEWS),top=$(DESIGN) sub_taps=$(SUB_TAPS) dont_use=$(DONT_USE_CELLS) keep=$(KEEP_MODULES))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth/synth.digest
+	@echo "synth: $(DESIGN), SUB_TAPS=$(SUB_TAPS)"
+	$(call run_step,$(SYNTH),synth)
+
+# Floorplan, scan replacement and power grid
+$(BUILD_DIR)/floorplan/floorplan.digest: $(SYNTH_NETLIST) FORCE
+	$(call digest,$< $(SDC_FILE) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(REPORT_SCRIPTS) $(VIEWS),die_width=$(DIE_WIDTH))
+
+$(FLOORPLAN_DB): $(BUILD_DIR)/floorplan/floorplan.digest
+	$(call run_step,$(PNR) flow/floorplan.tcl,floorplan)
+	$(call stage_report,floorplan,$@)
+
+# Placement, spare cells and scan stitching
+$(BUILD_DIR)/place/placed.digest: $(FLOORPLAN_DB) FORCE
+	$(call digest,$< $(SDC_FILE) $(FLOW_COMMON) $(PLACE_SCRIPTS) $(REPORT_SCRIPTS) $(VIEWS),)
+
+$(PLACED_DB): $(BUILD_DIR)/place/placed.digest
+	$(call run_step,$(PNR) flow/place.tcl,place)
+	$(call stage_report,placed,$@)
+
+# Later stages take the same pattern
+cts route finish:
+	@echo "$@: not part of the flow yet"
+	@exit 1
+
+# Continuous integration: through placement, then the flow checks
+ci-flow: check-flow
+
+check-flow: $(PLACED_DB) flow/check_flow.tcl
+	$(call run_step,env STAGE_DB=$(PLACED_DB) $(PNR) flow/check_flow.tcl,check_flow)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

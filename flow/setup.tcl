@@ -1,0 +1,57 @@
+# Views and settings shared by every stage
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+
+# Read the technology, cells and macros
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+
+# Read the slow corner
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+
+# Find the gap between the west and east macros of a strip, in um
+proc strip_gap {master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set west {}
+  set east {}
+  set bottom {}
+  set top {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $middle} {
+      lappend west [$box xMax]
+    } else {
+      lappend east [$box xMin]
+    }
+    lappend bottom [$box yMin]
+    lappend top [$box yMax]
+  }
+  if {[llength $west] == 0 || [llength $east] == 0} {
+    error "no placed $master_name on both sides of the core"
+  }
+  set box [list [tcl::mathfunc::max {*}$west] [tcl::mathfunc::min {*}$bottom] [tcl::mathfunc::min {*}$east] [tcl::mathfunc::max {*}$top]]
+  return [lmap value $box {expr {$value / double($dbu)}}]
+}
+
+# Join every supply pin to its net, also those of cells added since
+# The rules are given again in each session, since not every tool keeps them
+# in the database.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
