@@ -30,3 +30,10 @@ reason = "scan flops are swapped in and chains stitched after synthesis; functio
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Scan ports in functional mode keep the shift mode's share of each period
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
