@@ -84,8 +84,8 @@ First round
    * - R10
      - ``SUB_TAPS`` = 2 cost four cycles per component.
      - medium
-     - ``SUB_TAPS`` sets only the subtraction width; the fit stays at four taps
-       a cycle.
+     - ``SUB_TAPS`` sets only the subtraction width; the fit's rate does not
+       depend on it.
      - Specification, section Search loop; loop-length assertion.
    * - R11
      - The plan's utilization differed from sign-off's ``utilisation_pct``.

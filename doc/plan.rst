@@ -4,8 +4,8 @@ Phalaborwa-CIR specification
 Phalaborwa-CIR accumulates the correlator output of a UWB receiver into a
 channel impulse response (CIR), finds the first path and up to 16
 multipath components in it, and reports them to the timestamp unit. It is
-one flat block, ``cir_top``, in IHP SG13G2, with eight SRAM macros and a
-planned 32,000 cells, clocked at 137 MHz. A 96-bit bus of the second
+one flat block, ``cir_top``, in IHP SG13G2, with eight SRAM macros and
+about 60,000 cells, clocked at 137 MHz. A 96-bit bus of the second
 receive chain passes through it on the correlator clock.
 
 The ports, registers and the outcome of every request are in the
@@ -184,7 +184,7 @@ and synchronizers are reached only through the wrappers
        earliest crossing and its local peak
    * - ``cir_template_fit``
      - core
-     - Correlation with the eight phases, four taps a cycle, phase choice and
+     - Correlation with the eight phases, two taps a cycle, phase choice and
        amplitude
    * - ``cir_subtract``
      - core
@@ -257,29 +257,36 @@ the frame:
    * - Cycle
      - Step
    * - 0
-     - Read group ``s div 8``
+     - Read the group that holds more of taps ``s`` to ``s + 7`` (group ``s div 8`` when ``s mod 8`` < 4, else the group after it)
    * - 1
-     - Read the next group; capture the first
+     - Read the other group and capture the first
    * - 2
-     - Capture the second group
-   * - 3
-     - Select taps ``s`` to ``s + 7`` (zero outside the window); products of taps 0 to 3 with all eight phases
-   * - 4
-     - Products of taps 4 to 7; sum of the first four
+     - Capture the second group and hold the first, products of the first pair of taps with all eight phases
+   * - 3, 4
+     - Products of the next two pairs, added to the sums
    * - 5
-     - Sum of the last four; ``C`` of every phase
+     - Products of the last pair, ``C`` of every phase
    * - 6
      - Magnitudes of the eight ``C``
    * - 7
      - Choice of the phase, with ``C`` and ``g`` of the chosen phase
-   * - 8, 9
-     - Amplitude product, round and saturate
+   * - 8
+     - Amplitude product, round and saturate, operands of the first write loaded
+   * - 9
+     - Products and subtractions for taps 0 to 3, registered before the banks
    * - 10
-     - Products and subtractions for taps 0 to 3; write
+     - Write of taps 0 to 3, products and subtractions for taps 4 to 7
    * - 11
-     - Products and subtractions for taps 4 to 7; write, the last template write
-   * - 12
-     - The last write is in the bank
+     - Write of taps 4 to 7, the last template write
+
+Every input of a residual bank comes from a register, so a write reaches
+its bank one cycle after its subtraction. Pair ``p`` holds taps ``s + 2p``
+and ``s + 2p + 1``. The group read first holds at least four of the eight
+taps, so the pairs go forward from ``p`` = 0 when group ``s div 8`` is read
+first and backward from ``p`` = 3 otherwise, and each pair is in hand when
+its turn comes. The group read second stays in the capture registers
+until the next read, because the banks keep their read data and nothing
+reads them during the loop.
 
 The bound of 12 cycles from the first frame read to the last template
 write holds for odd and even starts alike. An odd start spans five words,
@@ -287,11 +294,11 @@ two of them in one bank, but taps ``s`` to ``s + 3`` lie in three words of
 three different banks, and so do taps ``s + 4`` to ``s + 7``. The word
 shared by the two halves is written twice, each time with the bit masks
 of its own tap. For ``SUB_TAPS`` = 2 the products and subtractions take four
-cycles, so the loop is 14 cycles. For ``SUB_TAPS`` = 8 the eight products
-fit one cycle, but an odd start still needs two write cycles, so the loop
-is 11 cycles for an even start and 12 for an odd one.
+cycles (9 to 12), so the loop is 14 cycles. For ``SUB_TAPS`` = 8 the eight
+products fit one cycle, but an odd start still needs two write cycles, so
+the loop is 11 cycles for an even start and 12 for an odd one.
 
-The fit always works four taps a cycle, whatever ``SUB_TAPS`` is.
+The fit takes two taps a cycle in cycles 2 to 5, whatever ``SUB_TAPS`` is.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -322,6 +329,21 @@ a 64-tap noise region and 16 components at ``SUB_TAPS`` = 4:
 A 256-tap noise region (which allows a window of at most 252 taps) adds
 48 cycles, and ``SUB_TAPS`` = 2 adds 32. Both together still leave over 60
 cycles of the 1,100.
+
+Size
+----
+
+The statement of work plans about 32,000 cells, with the template fit at
+16,000. The first synthesis of the full RTL, with the fit at four taps a
+cycle (64 products of 16 by 8 bits) and ``SUB_TAPS`` = 4, gave 89,059
+cells, 57,000 of them in the fit. The fit was then rebuilt at two taps a
+cycle, starting two cycles earlier on the group that is read first, which
+keeps the loop bound and halves the products. The design then gives
+62,516 cells at ``SUB_TAPS`` = 4 and 59,405 at ``SUB_TAPS`` = 2. ``SUB_TAPS``
+is 2, the value nearest the planned size, and the planned size is
+corrected to about 60,000 cells, of which the fit takes 32,000. Neither
+figure includes the scan, clock tree and repair cells that the layout
+adds. The run records in ``runs/`` give each count with its run.
 
 Memories
 --------

@@ -1,6 +1,6 @@
 // Phalaborwa-CIR top level
 module cir_top #(
-  parameter int SUB_TAPS = 4
+  parameter int SUB_TAPS = 2
 ) (
   input  logic        core_clk,
   input  logic        corr_clk,
