@@ -121,7 +121,6 @@ module cir_accumulator (
   logic       cir_grant;
   logic [7:0] read_addr;
   logic [3:0] bank_read;
-  logic [3:0] bank_capture;
   logic       search_read;
   logic       cir_read;
   logic [1:0] cir_bank;
@@ -167,7 +166,6 @@ module cir_accumulator (
   // tag each captured word with its owner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_capture      <= '0;
       search_read       <= 1'b0;
       cir_read          <= 1'b0;
       cir_bank          <= '0;
@@ -175,7 +173,6 @@ module cir_accumulator (
       cir_rd_done       <= 1'b0;
       cir_bank_captured <= '0;
     end else begin
-      bank_capture      <= bank_read;
       search_read       <= search_grant;
       cir_read          <= cir_grant;
       cir_bank          <= cir_tap[1:0];
@@ -206,7 +203,6 @@ module cir_accumulator (
     .issue_first (!later_symbol),
     .issue_addr  (issue_addr),
     .sample      (beat_data[19:0]),
-    .capture     (bank_capture[0]),
     .read_data   (read_data[0]),
     .captured    (captured[0]),
     .write_enable(write_enable[0]),
@@ -224,7 +220,6 @@ module cir_accumulator (
     .issue_first (!later_symbol),
     .issue_addr  (issue_addr),
     .sample      (beat_data[39:20]),
-    .capture     (bank_capture[1]),
     .read_data   (read_data[1]),
     .captured    (captured[1]),
     .write_enable(write_enable[1]),
@@ -242,7 +237,6 @@ module cir_accumulator (
     .issue_first (!later_symbol),
     .issue_addr  (issue_addr),
     .sample      (beat_data[59:40]),
-    .capture     (bank_capture[2]),
     .read_data   (read_data[2]),
     .captured    (captured[2]),
     .write_enable(write_enable[2]),
@@ -260,7 +254,6 @@ module cir_accumulator (
     .issue_first (!later_symbol),
     .issue_addr  (issue_addr),
     .sample      (beat_data[79:60]),
-    .capture     (bank_capture[3]),
     .read_data   (read_data[3]),
     .captured    (captured[3]),
     .write_enable(write_enable[3]),

@@ -8,7 +8,6 @@ module cir_accumulator_lane (
   input  logic        issue_first,
   input  logic [7:0]  issue_addr,
   input  logic [19:0] sample,
-  input  logic        capture,
   input  logic [31:0] read_data,
   output logic [31:0] captured,
   output logic        write_enable,
@@ -31,10 +30,10 @@ module cir_accumulator_lane (
 
   // Capture port A at the macro pins on the free-running clock, since the
   // search and register reads arrive in cycles without a beat.
+  // The macro holds its read data between reads, so the register needs no
+  // enable, which keeps the read path free of logic.
   always_ff @(posedge clk) begin
-    if (capture) begin
-      captured <= read_data;
-    end
+    captured <= read_data;
   end
 
   // gate the arithmetic when no beat is in the pipe

@@ -179,8 +179,6 @@ module cir_apb_bridge (
       core_ready     <= 1'b0;
       busy           <= 1'b0;
       acknowledge    <= 1'b0;
-      response_error <= 1'b0;
-      response_data  <= '0;
     end else begin
       // Raise core_ready three core cycles after the reset ends, so that a
       // transfer that starts less than two APB cycles later is refused.
@@ -188,12 +186,20 @@ module cir_apb_bridge (
       core_ready  <= ready_delay;
       busy       <= (busy || access) && !access_done;
       if (access_done) begin
-        acknowledge    <= 1'b1;
-        response_error <= access_error;
-        response_data  <= access_read_data;
+        acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Hold the response
+  // A core reset must not clear it: the APB side may still see the
+  // acknowledge through its synchronizer and take the response.
+  always_ff @(posedge core_clk) begin
+    if (access_done) begin
+      response_error <= access_error;
+      response_data  <= access_read_data;
     end
   end
 

@@ -209,11 +209,16 @@ module cir_search_control #(
   );
 
   // Stop the fit and subtraction clock between searches
+  // The gate is also open in reset, so that a two-state simulator that
+  // starts with the reset already low still loads the reset values.
   logic fit_clk;
+  logic fit_clock_enable;
+
+  assign fit_clock_enable = searching || !rst_n;
 
   cir_clock_gate u_fit_clock_gate (
     .clk        (clk),
-    .enable     (searching),
+    .enable     (fit_clock_enable),
     .test_enable(scan_en),
     .gated_clk  (fit_clk)
   );
