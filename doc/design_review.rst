@@ -147,3 +147,52 @@ Second round
      - Writes to settings, template and gains are refused with
        ``apb_pslverr`` from an accepted arm until its search ends.
      - ``arming``: writes in each phase.
+
+Architecture change
+-------------------
+
+The template fit was rebuilt at two taps a cycle after the first
+synthesis (specification, section Size), and the change was reviewed in
+the same way, from the statement of work and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The fit multiplies straight from the capture registers at the
+       residual banks, which may lie 1.2 to 1.5 mm from the fit array; a trial
+       synthesis left 0.49 ns for that wire.
+     - medium
+     - None in the architecture; the layout is judged on its routed timing,
+       with registering the frame next to the fit (one more loop cycle) as
+       the fallback.
+     - Routed runs in ``runs/``: setup slack of the fit paths at the slow
+       corner.
+   * - A2
+     - Holding the second group across the loop's writes fails if a write
+       also reads (write-through); with ``SUB_TAPS`` = 2 and ``s mod 8`` of 1
+       or 3, tap ``s + 7`` would take the written word's value.
+     - low
+     - Every residual write drives the read enable low (specification,
+       section Memories).
+     - ``configs`` case ``odd_even`` and ``workload``, bit-exact against the
+       model at ``SUB_TAPS`` = 2.
+   * - A3
+     - The size of about 60,000 cells is far from the statement of work's
+       32,000, and the subtraction width cannot bring it near.
+     - medium
+     - Recorded as a deviation with its cause (specification, section Size);
+       ``SUB_TAPS`` = 2 is the value nearest 32,000.
+     - Synthesis runs in ``runs/``.
+   * - A4
+     - The latency text used a noise region that cannot be armed with a
+       256-tap window, and a 252-tap window that is not a multiple of 8.
+     - low
+     - Text corrected: the worst case that can be armed is 986 cycles.
+     - ``workload`` (468 cycles measured).

@@ -503,7 +503,7 @@ Resets
        dropped. APB transfers end with ``apb_pslverr``. ``pass_out``,
        ``DROP_COUNT`` and the APB bridge are not affected
    * - ``corr_rst_n``
-     - 40 ns (five ``corr_clk`` cycles)
+     - 40 ns (just under five ``corr_clk`` cycles)
      - ``pass_out`` is zero, ``DROP_COUNT`` clears, and both sides of the ingest
        FIFO are emptied. An accumulation that is armed (waiting for its burst or
        accumulating) ends: ``ARMED`` clears, ``ABORTED`` is set, no search runs, and

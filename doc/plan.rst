@@ -326,22 +326,27 @@ a 64-tap noise region and 16 components at ``SUB_TAPS`` = 4:
    * - Total
      - 938 of 1,100
 
-A 256-tap noise region (which allows a window of at most 252 taps) adds
-48 cycles, and ``SUB_TAPS`` = 2 adds 32. Both together still leave over 60
-cycles of the 1,100.
+The table counts a rescan after each component, one more than the loop
+makes. With a 256-tap window the noise region can have at most 128 taps
+(window and region together fit a 508-tap symbol), which adds 16 cycles,
+and ``SUB_TAPS`` = 2 adds 32, so the worst case that can be armed is 986
+cycles. A 256-tap noise region with a 248-tap window adds 48 cycles.
 
 Size
 ----
 
-The statement of work plans about 32,000 cells, with the template fit at
-16,000. The first synthesis of the full RTL, with the fit at four taps a
+The statement of work plans about 32,000 cells, and the first estimate
+gave the template fit 16,000 of them. The first synthesis of the full RTL, with the fit at four taps a
 cycle (64 products of 16 by 8 bits) and ``SUB_TAPS`` = 4, gave 89,059
 cells, 57,000 of them in the fit. The fit was then rebuilt at two taps a
 cycle, starting two cycles earlier on the group that is read first, which
 keeps the loop bound and halves the products. The design then gives
 62,516 cells at ``SUB_TAPS`` = 4 and 59,405 at ``SUB_TAPS`` = 2. ``SUB_TAPS``
-is 2, the value nearest the planned size, and the planned size is
-corrected to about 60,000 cells, of which the fit takes 32,000. Neither
+is 2, the value nearest the statement of work's 32,000, and the design's
+size is about 60,000 cells, of which the fit takes 32,000. This is a
+deviation from the statement of work's estimate, not a change of it: the
+eight-phase fit at the loop's rate needs the products, and no smaller
+subtraction width comes near 32,000. Neither
 figure includes the scan, clock tree and repair cells that the layout
 adds. The run records in ``runs/`` give each count with its run.
 
@@ -363,8 +368,9 @@ Memories
      - Window taps ``2w`` (bits 31:0) and ``2w+1`` (bits 63:32) in word ``w``, word
        ``w`` in bank ``w mod 4`` at address ``w div 4``
 
-The macros give read data 5.25 to 5.5 ns after the clock at the slow
-corner. With a 7.299 ns period, 3% uncertainty (0.219 ns) and the capture
+Every write to a residual bank drives its read enable low, so the bank
+keeps its read data, which the fit relies on (see Search loop). The macros
+give read data 5.25 to 5.5 ns after the clock at the slow corner. With a 7.299 ns period, 3% uncertainty (0.219 ns) and the capture
 register's setup, about 1.3 ns is left for the wire. So every ``DOUT`` bit
 goes straight into a capture register placed at its pin, with no logic in
 between. The inputs of the macros need up to 1.05 ns of hold at the slow
@@ -459,8 +465,9 @@ them.
 Minimum reset lengths are in the interface document, section Resets. Each
 covers the synchronizers and handshakes that the reset must clear: 80 ns
 is four ``apb_pclk`` cycles, enough for the bridge to see a core reset
-through two flops with one cycle to spare, and 40 ns is five
-``corr_clk`` cycles, enough for the core to see a correlator reset.
+through two flops with one cycle to spare, and 40 ns is just under five
+``corr_clk`` cycles, about twice what the core needs to see a correlator
+reset through its two flops.
 
 Power, clocks and test
 ----------------------
