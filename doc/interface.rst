@@ -517,8 +517,10 @@ Resets
 
 Each domain leaves reset two cycles of its own clock after its reset
 port is released, through its reset synchronizer. An APB transfer that
-starts while the bridge is still in reset waits with ``apb_pready`` low
-and is then carried out. After a core reset, the first arm can be written
+starts while the bridge is still in reset waits with ``apb_pready`` low.
+The bridge then takes it as if it had started when the bridge left reset,
+so the rules of the APB section apply from that cycle. When the core and
+APB resets end together, such a transfer is carried out. After a core reset, the first arm can be written
 as soon as the APB bridge no longer answers with ``apb_pslverr``, and
 correlator beats are taken from the first burst that starts after the
 correlator side has seen that arm.

@@ -220,6 +220,53 @@ def ties():
     return settings, 0, 0, signal
 
 
+def subtract_limit(symbol_count, unit, floor, sign, peak, pair, edge=None):
+    # No noise, so every CIR tap is exactly symbol_count times its signal tap.
+    # The flat noise region sets a threshold of about 2,000.
+    settings = Settings(128, symbol_count, 0, 64, 64, 64, 16)
+    signal = [(floor, 0)] * 64 + [(0, 0)] * 64
+    window = [(0, 0)] * 64
+
+    # Phase 0 pulse, whose two centre taps reach the CIR limit
+    for k, h in enumerate(TEMPLATE[0][:6]):
+        window[peak - 3 + k] = (sign * round(unit * h / 105), 0)
+
+    # Raise the leading tap, the first crossing, to a given height
+    if edge is not None:
+        window[peak - 2] = (sign * edge, 0)
+
+    # One step of Q keeps the first peak above the pair
+    window[peak] = (window[peak][0], sign)
+
+    # Fit taps 6 and 7 have zero coefficients, so the subtraction writes them
+    # back unchanged. The next peak is the earlier of the two only while
+    # their magnitudes stay equal.
+    window[peak + 3] = (pair[0] * unit, 0)
+    window[peak + 4] = (pair[1] * unit, 0)
+    for tap in range(64):
+        signal[64 + tap] = window[tap]
+    return settings, 0, 0, signal
+
+
+def subtract_low():
+    # 151 x 217 = 32767: the subtraction returns -32767 at window tap 20. The
+    # first crossing, at tap 14 of group 1, has a magnitude of 17,063.
+    return subtract_limit(151, 217, 13, -1, 16, (1, -1), 113)
+
+
+def subtract_high():
+    # 127 x 258 = 32766: the subtraction returns 32766 at window tap 32,
+    # just past a group boundary
+    return subtract_limit(127, 258, 16, 1, 28, (-1, 1))
+
+
+def one_symbol():
+    settings = Settings(508, 1, 0, 120, 256, 64, 64)
+    rng = random.Random(201)
+    paths = multipath(rng, 160.3, 200, 26, 6.0, 420, 70)
+    return settings, 0x15E1A001, 16, channel(508, paths)
+
+
 def phase_tie(taps):
     magnitudes = []
     for coefficients in TEMPLATE:
@@ -231,7 +278,8 @@ def phase_tie(taps):
 
 CASES = (workload, sym496, sym_min, long_rounding, preshift7, saturate, window_wrap,
          noise_wrap, refused_512, refused_sum, no_crossing, long_window, edge_low,
-         edge_high, r6_early_crossing, odd_even, noise256, ties)
+         edge_high, r6_early_crossing, odd_even, noise256, ties, subtract_low, subtract_high,
+         one_symbol)
 
 
 # Properties each case is built for
@@ -245,8 +293,10 @@ def check_case(case, measurement):
         return
     check(measurement.accepted, f"{name}: arm refused")
     iterations = result.iterations
-    if name in ("workload", "noise256"):
+    if name in ("workload", "noise256", "one_symbol"):
         check(result.components == 16, f"{name}: {result.components} components, not 16")
+    if name == "one_symbol":
+        check(case.settings.symbol_count == 1, f"{name}: more than one symbol")
     if name == "workload":
         check(abs(result.crossing - 40) <= 4, f"{name}: first crossing at {result.crossing}")
     if name == "no_crossing":
@@ -273,6 +323,19 @@ def check_case(case, measurement):
         residues = {i.start % 8 for i in iterations}
         check(len(residues) >= 6 and residues & {1, 3, 5, 7} and residues & {0, 2, 4, 6},
               f"{name}: fit starts modulo 8 only {sorted(residues)}")
+    if name.startswith("subtract_"):
+        first, second = iterations[0], iterations[1]
+        peak = first.peak
+        check(first.start == peak - 3 and first.phase != 7 and first.amplitude_saturated,
+              f"{name}: first fit")
+        check(second.peak == peak + 3, f"{name}: the pair did not tie at the second peak")
+    if name == "subtract_low":
+        # Bit 14 of the crossing's magnitude alone lifts it over the threshold
+        crossing = result.crossing
+        settings = case.settings
+        level = magnitude(measurement.cir[(settings.window_start + crossing) % settings.symbol_taps])
+        check(crossing % 8 == 6 and 1 << 14 <= level <= (1 << 14) + result.threshold,
+              f"{name}: first crossing at {crossing} with magnitude {level}")
     if name == "ties":
         check(result.threshold == 30, f"{name}: threshold {result.threshold}")
         check((result.crossing, result.peak) == (9, 12), f"{name}: first crossing and peak")

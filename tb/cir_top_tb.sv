@@ -251,10 +251,20 @@ module cir_top_tb;
 
   int apb_wait_cycles = 0;
 
-  // An APB master in reset drops its request at once
+  // Decoy write that the master drives while it is in reset
+  bit          apb_decoy_on = 1'b0;
+  logic [11:0] apb_decoy_addr = '0;
+  logic [31:0] apb_decoy_data = '0;
+
+  // An APB master in reset drops its request at once, and may drive anything else
   always @(negedge apb_presetn) begin
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    if (apb_decoy_on) begin
+      apb_pwrite = 1'b1;
+      apb_paddr = apb_decoy_addr;
+      apb_pwdata = apb_decoy_data;
+    end
   end
 
   bit apb_busy = 1'b0;
@@ -338,6 +348,11 @@ module cir_top_tb;
       apb_penable = 1'b0;
       apb_paddr = 12'($urandom);
       apb_pwdata = $urandom;
+      if (apb_decoy_on && !apb_presetn) begin
+        apb_pwrite = 1'b1;
+        apb_paddr = apb_decoy_addr;
+        apb_pwdata = apb_decoy_data;
+      end
       apb_response_rdata = rdata;
       apb_response_error = error;
       apb_response_aborted = aborted;
@@ -498,6 +513,17 @@ module cir_top_tb;
     end
   endtask
 
+  // A case read ahead, whose settings can be written while the current report is held
+  logic [31:0] next_mem [CASE_WORDS];
+
+  task automatic read_next_case(string name);
+    $readmemh({"tests/cases/", name, ".hex"}, next_mem);
+    if (next_mem[0] !== CASE_TAG) begin
+      fail($sformatf("case file tests/cases/%s.hex missing or not in the case format", name));
+      $finish;
+    end
+  endtask
+
   function automatic int case_word(int index);
     return int'(case_mem[index]);
   endfunction
@@ -514,17 +540,21 @@ module cir_top_tb;
     return {case_mem[CW_RECORD + 2 * index + 1], case_mem[CW_RECORD + 2 * index]};
   endfunction
 
-  // Write the settings, template and gains of the loaded case
-  task automatic configure_case();
+  function automatic logic [31:0] setup_word(bit ahead, int index);
+    return ahead ? next_mem[index] : case_mem[index];
+  endfunction
+
+  // Write the settings, template and gains of the loaded case, or of the one read ahead
+  task automatic configure_case(bit ahead = 1'b0);
     for (int i = 0; i < SETTING_COUNT; i++)
-      write_setting(i, case_mem[1 + i]);
+      write_setting(i, setup_word(ahead, 1 + i));
     for (int i = 0; i < 64; i++) begin
-      reg_write(ADDR_TEMPLATE + 12'(4 * i), case_mem[CW_TEMPLATE + i]);
-      template_model[i] = case_mem[CW_TEMPLATE + i][7:0];
+      reg_write(ADDR_TEMPLATE + 12'(4 * i), setup_word(ahead, CW_TEMPLATE + i));
+      template_model[i] = setup_word(ahead, CW_TEMPLATE + i)[7:0];
     end
     for (int i = 0; i < 8; i++) begin
-      reg_write(ADDR_GAIN + 12'(4 * i), case_mem[CW_GAIN + i]);
-      gain_model[i] = case_mem[CW_GAIN + i][15:0];
+      reg_write(ADDR_GAIN + 12'(4 * i), setup_word(ahead, CW_GAIN + i));
+      gain_model[i] = setup_word(ahead, CW_GAIN + i)[15:0];
     end
   endtask
 
@@ -987,12 +1017,12 @@ module cir_top_tb;
   // Configurations
 
   task automatic test_configs();
-    string names [10];
+    string names [12];
     int gap;
     int trailing;
     int ready;
     names = '{"sym496", "sym_min", "preshift7", "saturate", "window_wrap", "noise_wrap",
-              "odd_even", "r6_early_crossing", "noise256", "ties"};
+              "odd_even", "r6_early_crossing", "noise256", "ties", "subtract_low", "subtract_high"};
     foreach (names[i]) begin
       gap = (i % 2 == 1) ? 10 : 0;
       trailing = (i % 3 == 0) ? 6 : 0;
@@ -1146,12 +1176,11 @@ module cir_top_tb;
     reg_expect(ADDR_THRESHOLD, {12'd0, threshold_model}, "held report: THRESHOLD");
 
     // Locked settings are writable again while only the report waits
-    write_setting(1, 32'd1);
-    reg_write(ADDR_TEMPLATE + 12'(4 * 9), {24'd0, template_model[9]});
-    reg_write(ADDR_GAIN + 12'(4 * 5), {16'd0, gain_model[5]});
+    read_next_case("one_symbol");
+    configure_case(1'b1);
     check_settings("held report");
     clear_flags();
-    note("held report ... arm refused, settings writable");
+    note("held report ... arm refused, settings of the next case written");
 
     // Take all records but the last
     ready_mode = READY_RANDOM;
@@ -1183,21 +1212,15 @@ module cir_top_tb;
     note($sformatf("earliest arm accepted at try %0d", tries));
 
     // One symbol: its report must still come within the latency limit
-    case_mem[CW_SYMBOL_COUNT] = 1;
+    load_case("one_symbol");
+    if (case_word(CW_SYMBOL_COUNT) != 1 || case_word(CW_WINDOW_TAPS) != 256 || case_word(CW_RECORDS) != 17)
+      fail("the one_symbol case must have one symbol, a 256-tap window and 16 components");
     start_burst();
-    wait_burst_end();
-    readout_slot_model = 1 - readout_slot_model;
-    confirm_accumulation_end();
-    collect_report(case_first_record, records);
-    check_record_sequence(records, "one symbol");
-    model_from_records(records);
-    reg_expect(ADDR_STATUS, status_expected(0, 0, 0, 1, 0, 0), "one symbol: STATUS",
-               ~(32'd1 << ST_ARM_ERROR));
-    reg_expect(ADDR_THRESHOLD, {12'd0, threshold_model}, "one symbol: THRESHOLD");
-    check_records_registers("one symbol");
+    finish_case(16);
     if (measured_cycles > LATENCY_LIMIT)
       fail($sformatf("one symbol armed at the earliest moment: report after %0d cycles", measured_cycles));
-    note($sformatf("one symbol ... %0d records, latency %0d cycles", records.size(), measured_cycles));
+    note($sformatf("one symbol ... armed at the earliest moment, latency %0d of %0d cycles",
+                   measured_cycles, LATENCY_LIMIT));
   endtask
 
   // Readout
@@ -1681,6 +1704,17 @@ module cir_top_tb;
 
   // All resets
 
+  // A transfer cut by an APB reset completes or has no effect, so the decoy never lands
+  task automatic start_decoy();
+    apb_decoy_addr = SETTING_ADDR[1];
+    apb_decoy_data = ~setting_model[1] & SETTING_MASK[1];
+    apb_decoy_on = 1'b1;
+  endtask
+
+  task automatic check_decoy(string what);
+    reg_expect(SETTING_ADDR[1], setting_model[1], {what, ": SYMBOL_COUNT, written by no transfer"});
+  endtask
+
   // Reset asserted at each nanosecond of a register write
   task automatic sweep_apb_write(bit core_side);
     logic [31:0] data;
@@ -1691,6 +1725,8 @@ module cir_top_tb;
     bit completed;
     realtime offset;
 
+    if (!core_side)
+      start_decoy();
     for (int step = 0; step < 130; step++) begin
       offset = step * 1.0 + 0.37;
       old_value = 32'(8 + step % 50);
@@ -1721,12 +1757,14 @@ module cir_top_tb;
           fail($sformatf("THRESHOLD_FACTOR %0d after an APB reset at %0.2f ns of a write of %0d over %0d",
                          data, offset, new_value, old_value));
         setting_model[6] = data;
+        check_decoy($sformatf("APB reset at %0.2f ns of a write", offset));
         data = 32'($urandom_range(0, 3));
         reg_write(ADDR_IRQ_ENABLE, data);
         reg_expect(ADDR_IRQ_ENABLE, data, $sformatf("IRQ_ENABLE after an APB reset at %0.2f ns", offset));
         irq_enable_model = data;
       end
     end
+    apb_decoy_on = 1'b0;
     if (core_side)
       note("core reset at each nanosecond of a register write ... ok");
     else
@@ -1741,6 +1779,8 @@ module cir_top_tb;
     bit aborted;
     realtime offset;
 
+    if (!core_side)
+      start_decoy();
     for (int step = 0; step < 130; step++) begin
       offset = step * 1.0 + 0.61;
       value = 32'(8 + step % 200);
@@ -1765,13 +1805,15 @@ module cir_top_tb;
       if (core_side) begin
         wait_core_ready();
         model_core_reset();
-      end
+      end else
+        check_decoy($sformatf("APB reset at %0.2f ns of a read", offset));
       reg_expect(ADDR_ID, ID_VALUE, $sformatf("ID after a reset at %0.2f ns of a read", offset));
       data = 32'($urandom_range(0, 3));
       reg_write(ADDR_IRQ_ENABLE, data);
       irq_enable_model = data;
       reg_expect(ADDR_THRESHOLD_FACTOR, setting_model[6], $sformatf("THRESHOLD_FACTOR after a reset at %0.2f ns of a read", offset));
     end
+    apb_decoy_on = 1'b0;
     if (core_side)
       note("core reset at each nanosecond of a register read ... ok");
     else
@@ -1911,6 +1953,27 @@ module cir_top_tb;
     note("core reset around the last beat ... ok");
   endtask
 
+  // A transfer that starts while the APB side is still leaving reset waits and is carried out
+  task automatic transfer_after_all_resets(string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    realtime release_time;
+    realtime after_ns;
+    release_time = $realtime;
+    apb_transfer(1'b0, ADDR_ID, 32'd0, data, error, aborted);
+    after_ns = apb_start_time - release_time;
+    if (after_ns > 2.0 * apb_period())
+      fail($sformatf("%s: transfer started %0.1f ns after the resets, not while the APB side leaves reset",
+                     what, after_ns));
+    else if (aborted || error || data !== ID_VALUE)
+      fail($sformatf("%s: transfer %0.1f ns after the resets ended with pslverr %0d, ID %h",
+                     what, after_ns, error, data));
+    else
+      note($sformatf("%s ... transfer %0.1f ns after the resets carried out after %0d wait cycles",
+                     what, after_ns, apb_wait_cycles));
+  endtask
+
   task automatic test_reset_all();
     int beats;
 
@@ -1926,7 +1989,7 @@ module cir_top_tb;
     wait (beats_offered >= beats);
     records_at_reset = records_taken.size();
     pulse_all_resets();
-    wait_core_ready();
+    transfer_after_all_resets("all resets in an accumulation");
     check_reset_values("after all resets in an accumulation");
     reg_expect(ADDR_DROP_COUNT, 32'd0, "DROP_COUNT after all resets");
     wait_burst_end();
@@ -1941,10 +2004,18 @@ module cir_top_tb;
     wait_core_cycles($urandom_range(20, 400));
     records_at_reset = records_taken.size();
     pulse_all_resets();
-    wait_core_ready();
+    transfer_after_all_resets("all resets in a search");
     check_reset_values("after all resets in a search");
     wait_core_cycles(1500);
     expect_no_records_since(records_at_reset, "after all resets in a search");
+    run_case("sym_min", 0, 0, READY_HIGH, 8);
+
+    // All three ending just after an APB edge, with the transfer set up on the next edge
+    @(posedge apb_pclk);
+    #2.0;
+    pulse_all_resets();
+    transfer_after_all_resets("all resets while idle");
+    model_core_reset();
     run_case("sym_min", 0, 0, READY_HIGH, 8);
 
     // Each reset at each nanosecond of the transfers between clocks

@@ -1,0 +1,100 @@
+Integration notes
+=================
+
+These notes are for you if you place ``cir_top`` in the transceiver. The
+ports and registers are in the interface document (Phalaborwa-CIR
+interface), and the figures quoted here come from the runs in ``runs/``.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/cir_top/views/``:
+the GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
+corners, the final Verilog netlist, SPEF at the slow and fast corners, and
+the constraints of both modes. The Liberty views are written from the
+routed layout, one corner per session, from constraints without the input
+driving cells, so that the chip's own drivers are not counted twice.
+
+Clocks and resets
+-----------------
+
+The three clocks (``core_clk`` 137 MHz, ``corr_clk`` 124.8 MHz,
+``apb_pclk`` 50 MHz) are asynchronous to one another, and the block
+synchronizes every signal between them. No clock needs a phase relation
+to another. In scan shift, all three run at 25 MHz and each chain stays in
+its own clock domain, so you need no lockup latch between chains.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Keep each reset asserted for at least its
+minimum length (interface document, section Resets). You may assert and
+release the three resets in any order. During scan shift, hold the
+resets high and ``test_mode`` high.
+
+Port timing
+-----------
+
+The port budgets are the specification's and count from the mean clock
+arrival at the port registers of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``corr_valid``, ``corr_data``
+     - ``corr_clk``
+     - 3.6 ns
+     -
+   * - ``pass_in``, ``pass_out``
+     - ``corr_clk``
+     - 4.4 ns
+     - 4.4 ns
+   * - ``report_valid``, ``report_data``, ``report_ready``
+     - ``core_clk``
+     - 2.9 ns
+     - 3.3 ns
+   * - APB and ``irq``
+     - ``apb_pclk``
+     - 8 ns
+     - 8 ns
+   * - ``scan_*``, ``test_mode`` in shift
+     - each chain's clock
+     - 12 ns
+     - 12 ns
+
+Every input is timed as driven by ``sg13g2_buf_4``, and every output as
+loaded by 10 fF. Both pass-through neighbours are far away, which is why
+that bus gets the larger share of the period. The pass-through adds two
+``corr_clk`` cycles of latency and has no other effect on the bus.
+
+Pins and floorplan
+------------------
+
+The correlator bus and ``corr_clk`` enter on the north edge, over the
+ingest FIFO. ``pass_in`` enters on the west edge and ``pass_out`` leaves on
+the east edge, both on Metal5 and level with the accumulator strip. The
+report port, APB, ``irq``, the test ports, ``core_clk``, ``apb_pclk`` and the
+resets are on the south edge. Signals use Metal1 to Metal5. The supply
+pins ``VDD`` and ``VSS`` are on TopMetal1. The block leaves TopMetal2 to
+the chip, so you can route the chip's grid and signals over it there.
+
+Power
+-----
+
+Connect ``VDD`` and ``VSS`` at the TopMetal1 pins. The block's limit is
+3% of static drop on each rail, measured from its pins. The drop of the
+chip's grid up to those pins adds to the block's own, so the two must
+share the chip's budget: the block's measured drop is in the run records,
+and the chip's grid may use what is left.
+
+Test
+----
+
+There are 16 scan chains: 0 to 11 on ``core_clk``, 12 to 14 on
+``corr_clk`` and 15 on ``apb_pclk``. ``scan_en`` is also the test enable of
+every clock gate. ``test_mode`` routes the reset ports around the reset
+synchronizers, so that the resets are controllable during test. The
+SRAMs' built-in self-test ports are tied inactive inside the block and are
+not reachable.
