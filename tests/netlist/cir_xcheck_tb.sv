@@ -12,9 +12,6 @@ module cir_xcheck_tb;
   localparam realtime CorrResetLength = 40ns;
   localparam realtime ApbResetLength  = 80ns;
 
-  // Each domain leaves reset two cycles after release, so checks start later
-  localparam int SettleCycles = 8;
-
   logic        core_clk = 1'b0;
   logic        corr_clk = 1'b0;
   logic        apb_pclk = 1'b0;
@@ -100,13 +97,12 @@ module cir_xcheck_tb;
     #ApbResetLength apb_presetn = 1'b1;
   end
 
-  // Count unknown values on every output once its domain is out of reset
+  // Count unknown values on every output at each edge of its clock
+  // The outputs are checked through reset as well, since the interface
+  // description gives their values while each reset is asserted.
   int core_cycles;
   int corr_cycles;
   int apb_cycles;
-  bit core_checking;
-  bit corr_checking;
-  bit apb_checking;
   int x_count[string];
   realtime first_x[string];
 
@@ -123,37 +119,22 @@ module cir_xcheck_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (core_rst_n) begin
-      core_cycles++;
-    end
-    core_checking <= core_cycles >= SettleCycles;
-    if (core_checking) begin
-      note("report_valid", $isunknown(report_valid));
-      note("report_data", $isunknown(report_data));
-    end
+    core_cycles += int'(core_rst_n);
+    note("report_valid", $isunknown(report_valid));
+    note("report_data", $isunknown(report_data));
   end
 
   always @(posedge corr_clk) begin
-    if (corr_rst_n) begin
-      corr_cycles++;
-    end
-    corr_checking <= corr_cycles >= SettleCycles;
-    if (corr_checking) begin
-      note("pass_out", $isunknown(pass_out));
-    end
+    corr_cycles += int'(corr_rst_n);
+    note("pass_out", $isunknown(pass_out));
   end
 
   always @(posedge apb_pclk) begin
-    if (apb_presetn) begin
-      apb_cycles++;
-    end
-    apb_checking <= apb_cycles >= SettleCycles;
-    if (apb_checking) begin
-      note("apb_pready", $isunknown(apb_pready));
-      note("apb_pslverr", $isunknown(apb_pslverr));
-      note("irq", $isunknown(irq));
-      note("apb_prdata", $isunknown(apb_prdata));
-    end
+    apb_cycles += int'(apb_presetn);
+    note("apb_pready", $isunknown(apb_pready));
+    note("apb_pslverr", $isunknown(apb_pslverr));
+    note("irq", $isunknown(irq));
+    note("apb_prdata", $isunknown(apb_prdata));
   end
 
   // Run, then report each output
@@ -201,9 +182,9 @@ module cir_xcheck_tb;
     end
 
     if (failures > 0) begin
-      $error("xcheck: FAIL, %0d control outputs unknown after reset", failures);
+      $error("xcheck: FAIL, %0d control outputs unknown during or after reset", failures);
     end else begin
-      $display("xcheck: PASS, no control output unknown after reset");
+      $display("xcheck: PASS, no control output unknown during or after reset");
     end
     $finish;
   end
