@@ -14,3 +14,6 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # Versions that every stage digest records
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1)
+
+# Options that only the layout tool takes, read by the flow's setup
+export TOOL_OPTIONS := $(wildcard tools/$(PNR_TOOL)_options.tcl)
