@@ -8,11 +8,11 @@ SHELL := bash
 DESIGN ?= cir_top
 BUILD_DIR ?= build/$(DESIGN)
 THREADS ?= 4
-SUB_TAPS ?= 4
+SUB_TAPS ?= 2
 DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 SDC_READ_DIR ?= /opt/signoff
-DIE_WIDTH ?= 2190
+DIE_WIDTH ?= 2640
 STAGE_TIMEOUT ?= 5400
 
 include tools/tools.mk
@@ -31,6 +31,12 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
+# Layouts merged into the GDS
+# The SRAM layouts hold a few empty cells of their own.
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KLAYOUT := klayout -zz
+
 # Cells kept out of synthesis
 # The platform's list, scan flops (the flow swaps them in), three-state drivers,
 # latches and delay cells. The clock gate stays usable where the RTL instantiates it.
@@ -46,6 +52,10 @@ KEEP_MODULES := cir_crossing_test
 SYNTH_NETLIST := $(BUILD_DIR)/synth/synth.v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
 PLACED_DB := $(BUILD_DIR)/place/placed.odb
+CTS_DB := $(BUILD_DIR)/cts/cts.odb
+ROUTED_DB := $(BUILD_DIR)/route/route.odb
+FINAL_DB := $(BUILD_DIR)/final/final.odb
+FINAL_GDS := $(BUILD_DIR)/final/final.gds
 REPORT_DIR := $(BUILD_DIR)/reports
 LOG_DIR := $(BUILD_DIR)/logs
 export DESIGN BUILD_DIR THREADS SUB_TAPS SDC_FILE SDC_READ_DIR DIE_WIDTH RTL_FILES PLATFORM_DIR
@@ -56,8 +66,11 @@ export SLOW_LIB_FILES := $(SLOW_LIBS)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/congestion.py
+FINISH_SCRIPTS := flow/finish.tcl flow/gds.py
 REPORT_SCRIPTS := flow/report.tcl flow/utilization.tcl flow/image.tcl
-VIEWS := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS)
+VIEWS := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
 
 # Write a stage digest of file contents and settings
 # The file is replaced only when the digest changes, so a fresh checkout with
@@ -79,11 +92,14 @@ endef
 VIEWER := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan place cts route finish ci-flow check-flow clean FORCE
-all: place
+all: finish
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DB)
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+finish: $(FINAL_GDS)
 
 # Synthesis
 $(BUILD_DIR)/synth/synth.digest: FORCE
@@ -110,10 +126,41 @@ $(PLACED_DB): $(BUILD_DIR)/place/placed.digest
 	$(call run_step,$(PNR) flow/place.tcl,place)
 	$(call stage_report,placed,$@)
 
-# Later stages take the same pattern
-cts route finish:
-	@echo "$@: not part of the flow yet"
-	@exit 1
+# Clock trees, then setup and hold repair on them
+$(BUILD_DIR)/cts/cts.digest: $(PLACED_DB) FORCE
+	$(call digest,$< $(SDC_FILE) $(FLOW_COMMON) $(CTS_SCRIPTS) $(REPORT_SCRIPTS) $(VIEWS) $(TOOL_OPTIONS),)
+
+$(CTS_DB): $(BUILD_DIR)/cts/cts.digest
+	$(call run_step,$(PNR) flow/cts.tcl,cts)
+	$(call stage_report,cts,$@)
+
+# Global routing, antenna and timing repair, detailed routing
+$(BUILD_DIR)/route/route.digest: $(CTS_DB) FORCE
+	$(call digest,$< $(SDC_FILE) $(FLOW_COMMON) $(ROUTE_SCRIPTS) $(REPORT_SCRIPTS) $(VIEWS) $(TOOL_OPTIONS),)
+
+$(ROUTED_DB): $(BUILD_DIR)/route/route.digest
+	$(call run_step,$(PNR) flow/route.tcl,route) || { $(call congestion_picture); exit 1; }
+	$(call congestion_picture)
+	$(call stage_report,routed,$@)
+
+# Draw the gcell edges that global routing found over capacity
+congestion_picture = $(call run_step,$(KLAYOUT) -rd def_file=$(basename $(CTS_DB)).def -rd lef_files="$(CELL_LEFS)" \
+  -rd report_file=$(REPORT_DIR)/routed_congestion.rpt -rd png_file=$(REPORT_DIR)/routed_congestion.png \
+  -r flow/congestion.py,congestion)
+
+# Fill, final views and the merged GDS
+$(BUILD_DIR)/final/final.digest: $(ROUTED_DB) FORCE
+	$(call digest,$< $(SDC_FILE) $(FLOW_COMMON) $(FINISH_SCRIPTS) $(REPORT_SCRIPTS) $(VIEWS) $(CELL_GDS) $(TOOL_OPTIONS),)
+
+$(FINAL_DB): $(BUILD_DIR)/final/final.digest
+	$(call run_step,$(PNR) flow/finish.tcl,finish)
+
+$(FINAL_GDS): $(FINAL_DB)
+	$(call run_step,$(KLAYOUT) -rd def_file=$(basename $<).def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds.py,gds)
+	$(call stage_report,final,$<)
 
 # Continuous integration: through placement, then the flow checks
 ci-flow: check-flow
@@ -123,5 +170,9 @@ check-flow: $(PLACED_DB) flow/check_flow.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Continuous integration and sign-off targets
+include ci.mk
+include tools/netsim.mk
 
 FORCE:

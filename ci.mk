@@ -2,7 +2,7 @@
 
 CI_THREADS := 8
 CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_DIR ?= build/signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FLOORPLAN_DEF := $(BUILD_DIR)/floorplan/floorplan.def

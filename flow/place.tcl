@@ -21,22 +21,52 @@ global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Repair slew, load and fanout
-# The scan enable is held by case analysis in the functional constraints and
-# would keep its thousands of loads on one net, so the case is lifted for this
-# repair and it gets its buffer tree.
-set scan_enable_case [sta::pin_case_logic_value [sta::get_port_pin [get_ports $scan_enable_port]]]
-unset_case_analysis [get_ports $scan_enable_port]
+# Buffer the ports, then repair slew, load and fanout
+# The test controls are held by case analysis in the functional constraints,
+# which keeps their ports unbuffered and the scan enable's thousands of loads
+# on one net. The case is lifted for these steps.
+set held_cases {}
+foreach port $case_ports {
+  set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+  if {$value ne "X"} {
+    lappend held_cases $port $value
+    unset_case_analysis [get_ports $port]
+  }
+}
+buffer_ports
 estimate_parasitics -placement
 repair_design
-if {$scan_enable_case ne "X"} {
-  set_case_analysis $scan_enable_case [get_ports $scan_enable_port]
+foreach {port value} $held_cases {
+  set_case_analysis $value [get_ports $port]
+}
+
+# Keep every port on its own buffer
+# Setup repair may hang a late gate straight on an input port, in front of
+# its buffer. The net between each port and its buffer is kept as it is,
+# except on clock ports, where the tree starts.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  $net setDoNotTouch 1
 }
 
 # Legalize, then repair what the moves undid
 detailed_placement
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Repair setup on the placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 connect_supplies

@@ -37,15 +37,17 @@ set residual_pattern {*u_res_bank[0-3]*}
 # Channels between the macro rows
 # Every signal pin of both macro types is on Metal2 along one long edge, so the
 # two rows of each strip face each other across a channel of whole rows.
-# Accumulator channel: each pair of banks feeds two lanes (about 600 cells, some
-# 20,000 um2 with hold buffers into the macros). About 130 nets run east to the
-# central gap on Metal3 and Metal5 at 0.42 um. 15 rows (56.7 um) give 270 tracks
-# and keep the lanes near 50% density.
-# Residual channel: each pair of banks drives and reads 2 x 192 data and mask pins
-# that all leave through the gap end of the channel. 26 rows (98.28 um) give 470
-# tracks on Metal3 and Metal5, of which the 384 bus wires take about 80%.
-set accumulator_channel [expr {15 * $row_height}]
-set residual_channel [expr {26 * $row_height}]
+# Accumulator channel: each pair of banks feeds two lanes, and the banks' pins,
+# the lanes and the ingest FIFO's outputs all meet at the gap end of the
+# channel. At 15 rows (56.7 um) global routing found each gcell row there about
+# 34 wires against 22 tracks of adjusted capacity, and some edges had more
+# wires than tracks. 20 rows (75.6 um) leave no edge short of real tracks.
+# Residual channel: each pair of banks drives and reads 2 x 192 data and mask
+# pins that all leave through the gap end of the channel, about 400 wires
+# against some 360 tracks of adjusted capacity in 30 rows. 40 rows (151.2 um)
+# give 485 tracks.
+set accumulator_channel [expr {20 * $row_height}]
+set residual_channel [expr {40 * $row_height}]
 
 # Halo around every macro, kept free of rows
 # One row plus a little in y keeps cells clear of the pin edge, so each Metal2
@@ -123,6 +125,65 @@ set spare_clock core_clk
 set tie_low_cell {sg13g2_tielo L_LO}
 set tie_high_cell {sg13g2_tiehi L_HI}
 
+# Ports under case analysis in the functional mode
+set case_ports {scan_en test_mode}
+
+# Placement timing repair
+set place_setup_margin 0.0
+
+# Clock trees
+# The cells' fanout limit of 8 holds for the tree too. The clock pins of each
+# macro (A_CLK on every macro, B_CLK on the two-port ones) get a buffer of
+# their own, hung on the finished tree ahead of the capture registers.
+set cts_cluster_size 8
+set clock_buffer_pattern sg13g2_buf_*
+set macro_clock_pin_names {A_CLK B_CLK}
+set macro_clock_pin_count 12
+set macro_clock_buffer sg13g2_buf_4
+# The lead is set on estimated wires, and routing took up to 0.06 ns of it.
+set macro_clock_lead 0.1
+
+# Timing repair after the tree
+# The macro inputs need up to 1.05 ns of hold at the slow corner.
+set cts_setup_margin 0.05
+set cts_hold_margin 0.1
+
+# Routing
+# Hold into the macro inputs reads about 0.08 ns worse once the routes are
+# extracted than on the global routes, so the hold repair there aims higher.
+# A long net that the router takes round a crowded place can still miss once
+# extracted, so the routed design is repaired again on its extraction.
+# Global routing capacity is cut most on the crowded lower layers. Metal2
+# carries the macros' pins and most cell pin access, and the upper layers
+# keep nearly all their tracks for the long buses.
+set route_layer_adjustments {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set route_setup_margin 0.05
+set route_hold_margin 0.15
+set routed_setup_margin 0.1
+set routed_hold_margin 0.05
+set routed_repair_rounds 3
+set droute_end_iteration 64
+
+# Finish
+# Decap cells break rule M1.b next to some cells, so the rows are filled with
+# plain fill cells only.
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+
 # Timing
+# The constraints set 5% derates. From the clock tree on, the flow times late
+# paths 5% slower again: sign-off extracts the slow corner at its highest wire
+# resistance and capacitance, and read wire-bound paths about 4% slower than
+# the flow's single extraction model.
+set timing_corners {slow fast}
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set derate_early 0.95
 set derate_late 1.05
+set derate_late_wires [expr {$derate_late * 1.05}]

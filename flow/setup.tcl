@@ -9,9 +9,27 @@ foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
 
-# Read the slow corner
+# Read the slow and fast corners
+define_corners {*}$timing_corners
 foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# Read the options that only the layout tool takes
+set tool_options {}
+if {[info exists ::env(TOOL_OPTIONS)] && $::env(TOOL_OPTIONS) ne ""} {
+  source $::env(TOOL_OPTIONS)
+}
+
+# Give back the tool's own options for one command
+proc tool_options {command} {
+  if {[dict exists $::tool_options $command]} {
+    return [dict get $::tool_options $command]
+  }
+  return {}
 }
 
 # Find the gap between the west and east macros of a strip, in um

@@ -1,0 +1,158 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the clock trees and constraints
+read_db $build_dir/cts/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+set_dont_use $dont_use_cells
+set_timing_derate -early $derate_early
+set_timing_derate -late $derate_late_wires
+file mkdir $build_dir/route
+
+# Count the gcell edges over their adjusted capacity, and the excess tracks
+proc crowded_edges {report_file} {
+  set edges 0
+  set excess 0
+  if {[file exists $report_file]} {
+    set file [open $report_file]
+    foreach line [split [read $file] \n] {
+      if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+        incr edges
+        incr excess [expr {$usage - $capacity}]
+      }
+    }
+    close $file
+  }
+  return [list $edges $excess]
+}
+
+# Give back the worst slack over both corners, in ns
+proc worst_slack {delay} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+  return [sta::time_sta_ui [$path slack]]
+}
+
+# Give back each cell's master and location
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# Route globally, stopping on overflow
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $report_dir/routed_congestion.rpt
+file delete $congestion_report
+if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+  puts "route: global routing overflows: $message"
+  puts "route: congestion markers in $congestion_report"
+  exit 1
+}
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
+lassign [crowded_edges $congestion_report] edges excess
+puts "route: global routing done, $edges gcell edges over their adjusted capacity by $excess tracks"
+
+# Repair antennas on the global routes
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement
+
+# Repair timing on the global routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+lassign [crowded_edges $congestion_report] edges excess
+puts "route: before detailed routing, $edges gcell edges over their adjusted capacity by $excess tracks"
+
+# Route in detail
+set drc_report $report_dir/routed_drc.rpt
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer \
+  -droute_end_iter $droute_end_iteration
+connect_supplies
+
+# Repair what the extracted routes miss, then route the changes again
+# Each cell that repair adds, resizes or moves loses the wires of its nets,
+# so that the router connects them afresh. The rounds end once both margins
+# are met.
+set spef_file $build_dir/route/route.spef
+for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef_file
+  read_spef $spef_file
+  set setup_slack [worst_slack max]
+  set hold_slack [worst_slack min]
+  puts "route: extracted worst setup slack [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+  if {$setup_slack >= $routed_setup_margin && $hold_slack >= $routed_hold_margin} {
+    break
+  }
+
+  set before [cell_places]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
+  detailed_placement
+  check_placement
+  set rewired 0
+  dict for {name place} [cell_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+      }
+    }
+  }
+  global_route -end_incremental
+  puts "route: round $round, $rewired nets rewired after repair on the extracted routes"
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -droute_end_iter $droute_end_iteration
+  connect_supplies
+}
+file delete $spef_file
+
+# Count the router's markers and the antenna faults
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $file
+}
+set antenna_faults [check_antennas]
+set counts [open $report_dir/routed_counts.rpt w]
+puts $counts [format "%-28s %d" crowded_gcell_edges $edges]
+puts $counts [format "%-28s %d" crowded_excess_tracks $excess]
+puts $counts [format "%-28s %d" router_violations $markers]
+puts $counts [format "%-28s %d" antenna_violations $antenna_faults]
+close $counts
+puts "route: $markers router markers, $antenna_faults antenna faults"
+
+# Save the routed design
+write_db $build_dir/route/route.odb
+write_def $build_dir/route/route.def
