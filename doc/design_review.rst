@@ -196,3 +196,12 @@ the same way, from the statement of work and the specification alone.
      - low
      - Text corrected: the worst case that can be armed is 986 cycles.
      - ``workload`` (468 cycles measured).
+   * - A5
+     - At the 46% outline, both residual rows faced one channel, so every
+       residual net left through its two mouths at the central gap: 2,257
+       nets against 1,779 tracks, and global routing overflowed.
+     - high
+     - All four residual banks face north; only the lower row's registers
+       use the channel (specification, section Floorplan).
+     - Run record r05: congestion map at global route and the routed
+       layout.

@@ -507,8 +507,14 @@ macros cover 587,000 um2 of its 2,311,000 um2.
 * The gap in the middle of the accumulator strip holds the ingest FIFO
   under the north correlator pins and both pass-through stages. The
   correlator clock domain lives only there.
-* Residual strip along the south edge, built the same way, with the
-  capture and write registers in its channel.
+* Residual strip along the south edge: ``res0`` and ``res1`` on the south
+  core edge, ``res2`` and ``res3`` above them, all four with their pins
+  facing north. The capture and write registers of ``res0`` and ``res1`` sit
+  in the channel between the rows, and those of ``res2`` and ``res3`` at the
+  bottom of the middle band. Facing both rows into one channel, as the
+  accumulator strip does, would send all 2,257 residual nets through the
+  two mouths of that channel, against 1,779 tracks at the specified outline
+  (run record r05).
 * The middle band holds the scan engine, the noise-floor estimator, the
   template fit, the subtraction, the search control and the record store.
 * The gap in the middle of the residual strip holds the registers, the

@@ -1,0 +1,116 @@
+Verification plan
+=================
+
+The design is verified against a Python reference model of the
+specification's Function section (``model/cir_model.py``). The model
+writes every test case into ``tests/cases/``, and the self-checking
+testbench in ``tb/`` reads them, drives the ports as the interface
+document describes, and compares records, registers and the CIR with the
+model. The testbench was written from the specification by someone other
+than the RTL's author.
+
+Model self-tests
+----------------
+
+``tests/test_model.py`` checks the model's arithmetic on worked examples
+(rounding ties to even, saturation, magnitude, threshold, a single-pulse
+fit, subtraction, the no-crossing record, the arm rules), checks that a
+rescan from the RTL's start group equals a full rescan under both crossing
+rules, and checks that the committed cases equal what the generator
+writes. It also checks that 1,024 symbols of zero-mean noise at
+``PRESHIFT`` = 4 give a threshold within 10% of unquantized arithmetic,
+and that truncation fails that check.
+
+Testbench runs
+--------------
+
+The sign-off command runs each entry of ``design.json``'s ``plusargs`` in
+Verilator, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Full-rate accumulation of 32 symbols of 508 taps with ``corr_clk`` at
+       8.012 ns, a 256-tap window and 16 components, with records, registers
+       and the whole CIR against the model. Prints ``input_msps``,
+       ``dropped_beats`` and ``report_cycles``
+   * - ``configs``
+     - Twelve cases: 496-tap and 80-tap symbols, ``PRESHIFT`` = 7, saturation,
+       a window that wraps past the symbol end, a noise region that wraps
+       before tap 0, odd, even and group-crossing fit starts, the early
+       crossing of a rescan, a 256-tap noise region, ties, and subtraction
+       results exactly on both saturation bounds. Gaps in ``corr_valid``,
+       random ``report_ready`` and random ``IRQ_ENABLE``
+   * - ``long``
+     - 1,024 symbols at ``PRESHIFT`` = 4, the rounding case, with all 508 CIR
+       taps read back
+   * - ``edges``
+     - A 480-tap window, then peaks at window taps 1 and 254 of 256-tap
+       windows, so that stale residual data cannot matter; a search with no
+       crossing, then an accepted arm
+   * - ``arming``
+     - Each arm rule refused alone; arms and locked writes refused while
+       ``ARMED`` and ``SEARCHING``; ``report_ready`` held low across the end of
+       a search; a one-symbol accumulation armed at the earliest accepted
+       moment, with all 17 records and the 1,100-cycle latency checked
+   * - ``readout``
+     - CIR reads of the previous slot during an accumulation; an arm during a
+       running burst; the CIR right after the last beat; RECORD reads during a
+       search; unmapped addresses; every register bit
+   * - ``reset_core``, ``reset_corr``, ``reset_apb``
+     - Each reset alone at its minimum length during accumulation, search,
+       report and APB traffic, with the outcomes of the interface's Resets
+       table, and a transfer in the first cycle after the reset ends
+   * - ``reset_all``
+     - All resets together from the start and in mid-traffic, and the core,
+       APB and correlator resets swept in 1 ns steps across an APB write, an
+       APB read and the last beat's FIFO crossing
+   * - ``stress``
+     - Random APB traffic with known outcomes during two measurements
+
+In every cycle of every run the bench checks that ``report_data`` is zero
+while ``report_valid`` is low and holds while it waits, that APB responses
+come only in the last cycle of a transfer, that ``pass_out`` is
+``pass_in`` two cycles earlier, and that no control output is unknown.
+
+RTL assertions in ``cir_search_control`` check that the search loop stays
+within its bound (14 cycles at ``SUB_TAPS`` = 2), that no residual bank is
+read and written in one cycle, and that ``report_data`` is zero while
+``report_valid`` is low.
+
+Sign-off and the project's own checks
+-------------------------------------
+
+The sign-off command also runs the bench on the synthesized and final
+netlists, measures coverage and catches mutants, proves equivalence and
+checks crossings, timing, layout and the decks. The project's own checks
+cover what it does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+   * - Equivalence of the synthesized netlist and the RTL in CI
+     - ``make equiv``
+   * - Floorplan and scan targets (utilization by the specification's
+       definition, outline, pins, macros, keep-outs, chains, layers), with a
+       self-test on a flipped macro
+     - ``make check-targets check-targets-selftest``
+   * - Scan shift through every chain of the final netlist, with a self-test
+       on a cut chain
+     - ``make scan-shift scan-shift-selftest``
+   * - Four-state simulation of the final netlist from X through the minimum
+       resets, with a self-test on an APB domain that never resets
+     - ``make xcheck xcheck-selftest``
+
+Known weaknesses
+----------------
+
+The mutants that survive, and why no test at the ports can catch them,
+are listed in run record r04. Writing 1 to a ``STATUS`` flag in the cycle
+in which the hardware sets it, and the wrap of ``DROP_COUNT`` at 65,536,
+are specified but not tested.
