@@ -12,7 +12,7 @@ SUB_TAPS ?= 2
 DESIGN_JSON ?= design.json
 SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 SDC_READ_DIR ?= /opt/signoff
-DIE_WIDTH ?= 2640
+DIE_WIDTH ?= 2276
 STAGE_TIMEOUT ?= 5400
 
 include tools/tools.mk
@@ -29,6 +29,7 @@ MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+TYPICAL_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 # Layouts merged into the GDS
@@ -91,7 +92,7 @@ define stage_report
 endef
 VIEWER := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place cts route finish ci-flow check-flow clean FORCE
+.PHONY: all synth floorplan place cts route finish views signoff ci-flow check-flow clean FORCE
 all: finish
 
 synth: $(SYNTH_NETLIST)
@@ -161,6 +162,111 @@ $(FINAL_GDS): $(FINAL_DB)
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds.py,gds)
 	$(call stage_report,final,$<)
+
+# Hand-off views
+# Each view is written in a session of its own. The timing models read one
+# corner each and the functional constraints without their input drivers.
+VIEW_DIR := $(BUILD_DIR)/views
+MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS_slow := $(SLOW_LIBS)
+VIEW_LIBS_typical := $(TYPICAL_LIBS)
+VIEW_LIBS_fast := $(FAST_LIBS)
+VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl
+VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+NO_DRIVER_SDC := $(VIEW_DIR)/work/$(DESIGN)_func_no_drivers.sdc
+
+# Run one view session and require its file
+define view_session
+	@mkdir -p $(@D) $(LOG_DIR)
+	$(call run_step,env VIEW=$(1) VIEW_FILE=$@ VIEW_CORNER=$(2) VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_SDC=$(3) $(PNR) flow/views.tcl,views_$(notdir $@))
+	@test -s $@ || { echo "views: FAIL, $@ was not written"; exit 1; }
+endef
+
+# Copy a file of the final stage and require it
+define view_copy
+	@mkdir -p $(@D)
+	@test -s $(1) || { echo "views: FAIL, $(1) is missing or empty"; exit 1; }
+	cp $(1) $@
+endef
+
+views: $(VIEW_FILES)
+	@echo "views: $(words $(VIEW_FILES)) views in $(VIEW_DIR)"
+
+$(VIEW_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	$(call view_copy,$<)
+
+$(VIEW_DIR)/$(DESIGN).v: $(FINAL_GDS)
+	$(call view_copy,$(BUILD_DIR)/final/final.v)
+
+$(VIEW_DIR)/$(DESIGN).spef: $(FINAL_GDS)
+	$(call view_copy,$(BUILD_DIR)/final/final.spef)
+
+$(VIEW_DIR)/$(DESIGN).lef: $(FINAL_GDS) $(VIEW_SCRIPTS)
+	$(call view_session,lef,slow,)
+
+$(NO_DRIVER_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "views: FAIL, $@ still sets a driving cell"; exit 1; fi
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(FINAL_GDS) $(NO_DRIVER_SDC) $(VIEW_SCRIPTS)
+	$(call view_session,liberty,$*,$(NO_DRIVER_SDC))
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINAL_GDS) constraints/$(DESIGN)_%.sdc $(VIEW_SCRIPTS)
+	$(call view_session,sdc,slow,constraints/$(DESIGN)_$*.sdc)
+
+# Sign-off from a clean build folder
+# The whole flow runs to the views in its own folder, then the sign-off
+# command and the project's own checks run on it. Every step runs, and the
+# target fails at the end unless the verdict is SIGNOFF PASS and every check
+# passed.
+SIGNOFF_BUILD_DIR ?= build/release
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)-base
+SIGNOFF_TIMEOUT ?= 14400
+SIGNOFF_LOG_DIR = $(SIGNOFF_BUILD_DIR)/signoff_logs
+SIGNOFF_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SIGNOFF_BUILD_DIR) THREADS=$(SIGNOFF_THREADS)
+
+# Run one sign-off step, logged, and note its outcome
+define signoff_step
+	@echo "signoff: $(1)"
+	@start=$$(date +%s); status=0; \
+	( $(2) ) > $(SIGNOFF_LOG_DIR)/$(3).log 2>&1 || status=$$?; \
+	tail -n 5 $(SIGNOFF_LOG_DIR)/$(3).log; \
+	if [ $$status -eq 0 ]; then outcome=pass; else outcome="FAIL (exit $$status)"; fi; \
+	echo "$(1): $$outcome" >> $(SIGNOFF_LOG_DIR)/summary.txt; \
+	echo "signoff: $(1): $$outcome after $$(( $$(date +%s) - start )) s"
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_BUILD_DIR)
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@echo "signoff: flow to GDS and views in $(SIGNOFF_BUILD_DIR), $(SIGNOFF_THREADS) threads"
+	@start=$$(date +%s); \
+	$(SIGNOFF_MAKE) finish views > $(SIGNOFF_LOG_DIR)/flow.log 2>&1 \
+	  || { tail -n 30 $(SIGNOFF_LOG_DIR)/flow.log; echo "signoff: FAIL, the flow stopped"; exit 1; }; \
+	echo "signoff: flow done in $$(( $$(date +%s) - start )) s"
+	$(call signoff_step,sign-off command,timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF_CONFIG) \
+	  -D build=$(SIGNOFF_BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT),signoff_command)
+	$(call signoff_step,sign-off verdict,tail -n 1 $(SIGNOFF_LOG_DIR)/signoff_command.log | grep -x 'SIGNOFF PASS',signoff_verdict)
+	$(call signoff_step,floorplan and scan targets on the final layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
+	  STAGE_DB=$(SIGNOFF_BUILD_DIR)/final/final.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,check_targets_final)
+	$(call signoff_step,floorplan and scan targets on the placed layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
+	  STAGE_DB=$(SIGNOFF_BUILD_DIR)/place/placed.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,check_targets_placed)
+	$(call signoff_step,scan shift through every chain,$(SIGNOFF_MAKE) scan-shift \
+	  NETSIM_NETLIST=$(SIGNOFF_BUILD_DIR)/final/final.v NETSIM_DIR=$(SIGNOFF_BUILD_DIR)/netsim,scan_shift)
+	$(call signoff_step,four-state reset check,$(SIGNOFF_MAKE) xcheck \
+	  NETSIM_NETLIST=$(SIGNOFF_BUILD_DIR)/final/final.v NETSIM_DIR=$(SIGNOFF_BUILD_DIR)/netsim,xcheck)
+	@cat $(SIGNOFF_LOG_DIR)/summary.txt
+	@if grep -qv ': pass$$' $(SIGNOFF_LOG_DIR)/summary.txt; then \
+	  echo "signoff: FAIL, not signed off (logs in $(SIGNOFF_LOG_DIR), report in $(SIGNOFF_OUT))"; exit 1; \
+	fi
+	@echo "signoff: PASS, the sign-off command and every project check passed"
 
 # Continuous integration: through placement, then the flow checks
 ci-flow: check-flow

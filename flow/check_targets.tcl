@@ -1,10 +1,11 @@
 # Floorplan and scan target checks
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] utilization.tcl]
 
 # Floorplan and scan targets
 set utilization_target 46.0
-set utilization_tolerance 1.5
+set utilization_tolerance 0.5
 set die_aspect 2.0
 set pin_sides {
   north {corr_valid corr_data* corr_clk}
@@ -177,6 +178,13 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
 }
 outcome "utilization at the floorplan" $problems
 
+# Report utilization on the layout under check
+# Repair, trees and spare cells add area after the floorplan, so this figure
+# is reported and not held to the target.
+set measured [project_utilization]
+puts [format "check_targets: utilization on this layout %.2f%% (cells %.0f um2)" \
+  [dict get $measured utilization_pct] [dict get $measured cell_area_um2]]
+
 # Check the die outline
 set problems {}
 puts "check_targets: die [microns [$die dx]] x [microns [$die dy]] um"
@@ -204,13 +212,15 @@ proc strip_banks {master_name pattern} {
 
 # Check macro orientation and rows
 # Each strip has an outer row on its core edge and an inner row one channel
-# in. The pins of both rows face the channel between them.
+# in. Both accumulator rows face the channel between them. Both residual rows
+# face north, so the outer row feeds the channel and the inner row the middle
+# band.
 set problems {}
 set accumulator_banks [strip_banks $accumulator_master $accumulator_pattern]
 set residual_banks [strip_banks $residual_master $residual_pattern]
 set strips [list \
   accumulator $accumulator_banks north {0 1} R0 {2 3} MX \
-  residual $residual_banks south {0 1} MX {2 3} R0]
+  residual $residual_banks south {0 1} MX {2 3} MX]
 foreach {strip banks edge outer_row outer_orient inner_row inner_orient} $strips {
   if {[lsort -integer [dict keys $banks]] ne {0 1 2 3}} {
     lappend problems "$strip strip has banks [lsort [dict keys $banks]], not 0 to 3"

@@ -24,22 +24,6 @@ proc find_banks {master_name pattern} {
   return $ordered
 }
 
-# Tell which way a placed macro's signal pins face
-proc pin_side {inst} {
-  set box [$inst getBBox]
-  set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set sum 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-      set pin [$iterm getBBox]
-      set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count < $middle ? "south" : "north"}]
-}
-
 # Choose the orientation that turns a master's signal pins north or south
 proc orientation_for {master facing} {
   set sum 0.0
@@ -90,8 +74,11 @@ place_bank [lindex $banks 2] $core_llx $lower_y north
 place_bank [lindex $banks 3] $east_x $lower_y north
 
 # Residual strip on the south edge
-# res0 and res1 touch the south edge with pins north, res2 and res3 sit one
-# channel above with pins south.
+# All four banks turn their pins north. res0 and res1 touch the south edge and
+# feed the channel above them, whose registers reach the middle band through
+# the channel mouths at the central gap. res2 and res3 sit one channel higher
+# with their pins on the middle band, so only half of the residual wires pass
+# the mouths.
 set banks [find_banks $residual_master $residual_pattern]
 set master [[lindex $banks 0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
@@ -100,5 +87,5 @@ set upper_y [expr {$core_lly + $height + $residual_channel}]
 set east_x [expr {$core_urx - $width}]
 place_bank [lindex $banks 0] $core_llx $core_lly north
 place_bank [lindex $banks 1] $east_x $core_lly north
-place_bank [lindex $banks 2] $core_llx $upper_y south
-place_bank [lindex $banks 3] $east_x $upper_y south
+place_bank [lindex $banks 2] $core_llx $upper_y north
+place_bank [lindex $banks 3] $east_x $upper_y north

@@ -11,11 +11,15 @@ set_dont_use $dont_use_cells
 set_timing_derate -early $derate_early
 set_timing_derate -late $derate_late
 
-# Hold the clusters in their gaps
+# Hold the clusters in their gaps and fence the channels
 source [file join [file dirname [info script]] regions.tcl]
 
-# Place the cells
+# Place the cells, then take down the channel fences
 global_placement -timing_driven -density $place_density
+foreach {region group} $channel_fences {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Add the spare cells, then stitch the chains by location
 source [file join [file dirname [info script]] spares.tcl]
@@ -57,6 +61,43 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   $net setDoNotTouch 1
 }
+
+# Keep each port buffer with the cluster that it serves
+# The pass-through pins lie level with the accumulator rows, where no row is
+# free, so their buffers would otherwise land in the accumulator channels and
+# take the tracks of the channel mouths. A buffer whose output or input net
+# reaches a cell of a cluster joins that cluster's region.
+set joined 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set inputs 0
+  set outputs 0
+  foreach iterm [$buffer getITerms] {
+    incr inputs [$iterm isInputSignal]
+    incr outputs [$iterm isOutputSignal]
+  }
+  if {$inputs != 1 || $outputs != 1 || [$buffer getGroup] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$buffer getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || $other eq $net || [$other getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach neighbour [$other getITerms] {
+      set group [[$neighbour getInst] getGroup]
+      if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+        $group addInst $buffer
+        incr joined
+      }
+    }
+  }
+}
+puts "place: $joined port buffers joined their clusters"
 
 # Legalize, then repair what the moves undid
 detailed_placement

@@ -46,15 +46,40 @@ proc cell_places {} {
   return $places
 }
 
+# Repair antennas, the nets of the ports included
+# The nets between the ports and their buffers are kept from repair, yet the
+# pass-through ports reach their buffers in the north gap over a long Metal5
+# wire, which needs a diode. Those nets are freed for this repair alone.
+proc repair_antennas_with_ports {} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  repair_antennas $::antenna_diode -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
 # Route globally, stopping on overflow
+# The router rewrites its report on every incremental update, so the report
+# is copied once global routing fails or detailed routing is about to start.
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set congestion_report $report_dir/routed_congestion.rpt
-file delete $congestion_report
-if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+set congestion_report $report_dir/global_route_congestion.rpt
+set routed_congestion $report_dir/routed_congestion.rpt
+file delete $congestion_report $routed_congestion
+if {[catch {global_route -congestion_report_file $congestion_report {*}[tool_options global_route]} message]} {
   puts "route: global routing overflows: $message"
-  puts "route: congestion markers in $congestion_report"
+  if {[file exists $congestion_report]} {
+    file copy -force $congestion_report $routed_congestion
+    puts "route: congestion markers in $routed_congestion"
+  }
   exit 1
 }
 if {![file exists $congestion_report]} {
@@ -64,7 +89,7 @@ lassign [crowded_edges $congestion_report] edges excess
 puts "route: global routing done, $edges gcell edges over their adjusted capacity by $excess tracks"
 
 # Repair antennas on the global routes
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas_with_ports
 check_placement
 
 # Repair timing on the global routes
@@ -74,9 +99,16 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
-global_route -end_incremental
+if {[catch {global_route -end_incremental} message]} {
+  puts "route: global routing overflows after timing repair: $message"
+  if {[file exists $congestion_report]} {
+    file copy -force $congestion_report $routed_congestion
+  }
+  exit 1
+}
 check_placement
-lassign [crowded_edges $congestion_report] edges excess
+file copy -force $congestion_report $routed_congestion
+lassign [crowded_edges $routed_congestion] edges excess
 puts "route: before detailed routing, $edges gcell edges over their adjusted capacity by $excess tracks"
 
 # Route in detail
@@ -133,6 +165,19 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
 }
 file delete $spef_file
 
+# Repair the antennas that rerouted nets broke, then route the repairs
+set antenna_faults [check_antennas]
+for {set round 1} {$antenna_faults > 0 && $round <= $antenna_route_rounds} {incr round} {
+  repair_antennas_with_ports
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer \
+    -droute_end_iter $droute_end_iteration
+  connect_supplies
+  set antenna_faults [check_antennas]
+  puts "route: antenna round $round, $antenna_faults faults left"
+}
+
 # Count the router's markers and the antenna faults
 set markers 0
 if {[file exists $drc_report]} {
@@ -144,7 +189,6 @@ if {[file exists $drc_report]} {
   }
   close $file
 }
-set antenna_faults [check_antennas]
 set counts [open $report_dir/routed_counts.rpt w]
 puts $counts [format "%-28s %d" crowded_gcell_edges $edges]
 puts $counts [format "%-28s %d" crowded_excess_tracks $excess]

@@ -8,13 +8,15 @@ set sdc_file $::env(SDC_FILE)
 file mkdir $report_dir
 
 # Floorplan
-# The die is 2:1, long side east-west. The margins hold the pins and leave a core
-# of about 2150 x 1075 um. The core is snapped to whole sites (0.48 um) and rows
-# (3.78 um) from the die corner, so default track offsets line up.
+# The die is 2:1, long side east-west. The margins hold the pins, and the core
+# is snapped to whole sites (0.48 um) and rows (3.78 um) from the die corner, so
+# default track offsets line up. A 2276 x 1138 um die gives a core of
+# 2235.84 x 1115.10 um (2,493,185 um2). Less the 587,023 um2 of the macros,
+# the 877,854 um2 of cells in the scan-inserted netlist fill 46.05% of it.
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
-set die_width [expr {[info exists ::env(DIE_WIDTH)] ? $::env(DIE_WIDTH) : 2190.0}]
+set die_width [expr {[info exists ::env(DIE_WIDTH)] ? $::env(DIE_WIDTH) : 2276.0}]
 set die_height [expr {$die_width / 2.0}]
 set core_margin_x 20.0
 set core_margin_y 10.0
@@ -35,19 +37,23 @@ set residual_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set residual_pattern {*u_res_bank[0-3]*}
 
 # Channels between the macro rows
-# Every signal pin of both macro types is on Metal2 along one long edge, so the
-# two rows of each strip face each other across a channel of whole rows.
-# Accumulator channel: each pair of banks feeds two lanes, and the banks' pins,
-# the lanes and the ingest FIFO's outputs all meet at the gap end of the
-# channel. At 15 rows (56.7 um) global routing found each gcell row there about
-# 34 wires against 22 tracks of adjusted capacity, and some edges had more
-# wires than tracks. 20 rows (75.6 um) leave no edge short of real tracks.
-# Residual channel: each pair of banks drives and reads 2 x 192 data and mask
-# pins that all leave through the gap end of the channel, about 400 wires
-# against some 360 tracks of adjusted capacity in 30 rows. 40 rows (151.2 um)
-# give 485 tracks.
-set accumulator_channel [expr {20 * $row_height}]
-set residual_channel [expr {40 * $row_height}]
+# Every signal pin of both macro types is on Metal2 along one long edge. Each
+# channel is closed on three sides, so all of its wires leave through its
+# mouth at the central gap, on Metal3 and Metal5. With their adjustments
+# below these carry 3.2 tracks per um of mouth, which is the channel's rows
+# plus both halos.
+# Accumulator channel: both rows face it, and it holds the two lanes and the
+# registers of both banks. From 280 to 330 wires leave each channel once
+# routed, and 24 rows (90.7 um) give 322 tracks, with free real tracks for the
+# rest. At 20 rows, 266 wires met 274 tracks, and the routed design had about
+# twice the crowded gcell edges. 28 rows took another 30% off those edges but
+# squeezed the middle band, which then needed an extra round of repair.
+# Residual channel: only the south row faces it, since the north row turns
+# its pins to the middle band. The capture, write, address and control
+# registers of res0 send about 340 wires out of the west channel once routed
+# (res1 about 180). 36 rows (136.1 um) give 468 tracks, 73% used.
+set accumulator_channel [expr {24 * $row_height}]
+set residual_channel [expr {36 * $row_height}]
 
 # Halo around every macro, kept free of rows
 # One row plus a little in y keeps cells clear of the pin edge, so each Metal2
@@ -81,9 +87,21 @@ set macro_strap_offset 2.0
 # Placement
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+# Each cluster is held in its gap, without the cells of its exceptions. The
+# template and gain registers drive 640 wires into the template fit, so they
+# stay in the middle band beside it, and only the write bus and the read-back
+# word cross the residual strip.
 set clusters {
-  north_gap {*u_ingest_fifo* *u_pass_through*}
-  south_gap {*u_registers* *u_apb_bridge*}
+  north_gap {*u_ingest_fifo* *u_pass_through*} {}
+  south_gap {*u_registers* *u_apb_bridge*} {*u_registers.g_template* *u_registers.g_gain*}
+}
+
+# Channel fences
+# Besides the registers on the pins, each accumulator channel holds the lanes
+# of its two banks, found by bank number.
+set channel_patterns {
+  accumulator {*u_accumulator.u_lane%d.*}
+  residual {}
 }
 
 # Scan
@@ -104,9 +122,11 @@ set scan_map {
 set synchronizer_patterns {*u_sync* *reset_sync*}
 
 # Spare cells for late changes
+# The status flags mark the status register, since the template and gain
+# registers of the same module lie in the middle band.
 set spare_groups {
   crossing_test *u_crossing_test*
-  status_register *u_registers*
+  status_register *u_registers.*_flag*
 }
 set spare_gates {
   sg13g2_nand2_1 8
@@ -165,6 +185,7 @@ set route_layer_adjustments {
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
+set antenna_route_rounds 3
 set route_setup_margin 0.05
 set route_hold_margin 0.15
 set routed_setup_margin 0.1

@@ -32,6 +32,22 @@ proc tool_options {command} {
   return {}
 }
 
+# Tell which way a placed macro's signal pins face
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [$iterm getBBox]
+      set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count < $middle ? "south" : "north"}]
+}
+
 # Find the gap between the west and east macros of a strip, in um
 proc strip_gap {master_name} {
   set block [ord::get_db_block]
