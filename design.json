@@ -95,8 +95,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cir_top_func.sdc",
-      "constraints/cir_top_shift.sdc"
+      "constraints/cir_top_func.sdc"
     ]
   },
   "goal": null,
