@@ -493,11 +493,13 @@ Floorplan
 
 The die is a 2:1 rectangle, long side east-west. Utilization, in this
 specification, is the standard-cell area of the scan-inserted netlist at
-the floorplan over the core area less the macro outlines. The outline is
-set at RTL freeze so that this is 46%. Note that sign-off's
-``utilisation_pct`` counts the macros too, and reads about 60% for the same
-layout. The first guess is a core of about 2,150 x 1,075 um: the eight
-macros cover 587,000 um2 of its 2,311,000 um2.
+the floorplan over the core area less the macro outlines. The outline was
+set at RTL freeze so that this is 46%: the frozen RTL gives 877,854 um2 of
+cells at the floorplan, so the core is 2,235.84 x 1,115.10 um
+(2,493,185 um2, of which the macros cover 587,023 um2), and the die is
+2,276 x 1,138 um (2,590,088 um2). Utilization is 46.05% at the floorplan
+and 52.7% on the final layout. Note that sign-off's ``utilisation_pct``
+counts the macros too, and reads about 64% for the same layout.
 
 * Accumulator strip along the north edge: ``acc0`` and ``acc1`` on the north
   core edge, ``acc2`` and ``acc3`` below them, with their pins facing the
@@ -518,10 +520,24 @@ macros cover 587,000 um2 of its 2,311,000 um2.
 * The middle band holds the scan engine, the noise-floor estimator, the
   template fit, the subtraction, the search control and the record store.
 * The gap in the middle of the residual strip holds the registers, the
-  report output stage and the APB bridge, under the south pins.
+  report output stage and the APB bridge, under the south pins. The
+  template and gain registers sit in the middle band beside the fit, since
+  their 640 wires into it would otherwise cross the residual strip's edge.
+* The accumulator channel is 24 rows (90.7 um) high, and the residual
+  channel, which serves only ``res0`` and ``res1``, 36 rows (136.1 um). Each
+  channel is fenced during global placement, so that it holds only the
+  registers at its banks' pins and the accumulator lanes.
 * The pass-through pins are on the west and east edges, level with the
   accumulator rows, and the bus runs over the accumulator strip on
-  Metal5.
+  Metal5. Its port buffers sit with its two stages in the north gap.
+
+RTL freeze
+----------
+
+The RTL (``rtl/`` and the file list in ``design.json``) is frozen at commit de4e29b, with
+``SUB_TAPS`` = 2, and the outline above is fixed from then on. A later
+change to the RTL needs a reason from a report, a review or a failing
+test, and the two late changes are made as ECOs on the routed database.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
 Metal5 stripes and vertical TopMetal1 stripes, with the supply pins on

@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst setup (WNS)
+and hold slack of ``core_clk`` at the slow corner, and hold at the fast
+corner, with 5% on-chip variation; TNS is the total negative setup slack.
+Overflow is the number of global-route edges over their real tracks, DRC
+the router's markers after detailed routing. Utilization is the project's
+figure at the floorplan (cell area over the core less the macros). Each
+run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold slow / fast (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Die (um)
+   * - r01
+     - before 60482d3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 89,059
+     -
+     -
+   * - r02
+     - before 60482d3
+     - placement
+     - -6.071
+     - -615.3
+     -
+     -
+     -
+     - 87,010
+     - 45.6%
+     - 2,640 x 1,320
+   * - r03
+     - 41620fe
+     - GDS
+     - +0.185 (sign-off)
+     - 0
+     - +0.288 / +0.095 (sign-off)
+     - 8
+     - 0
+     - 80,189 placed
+     - 31.5%
+     - 2,640 x 1,320
+   * - r05
+     - 7654d3d and flow work in progress
+     - GDS
+     - +0.195 (sign-off)
+     - 0
+     - +0.234 / +0.106 (sign-off)
+     - 0
+     - 0
+     - 75,816 placed
+     - 46.05%
+     - 2,276 x 1,138
+   * - r06
+     - fa1f80f
+     - GDS, full sign-off
+     - +0.184 (sign-off)
+     - 0
+     - +0.272 / +0.126 (sign-off)
+     - 0
+     - 0
+     - 72,477 placed
+     - 46.05%
+     - 2,276 x 1,138
+
+Run r04 is the mutant and coverage run of the RTL and has no layout.
