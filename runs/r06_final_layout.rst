@@ -120,4 +120,73 @@ four-state reset check finds no unknown output.
 Sign-off
 --------
 
-SIGNOFF_R06
+``signoff run signoff/cir_top.toml`` ran in full on this layout's
+synthesized netlist, final DEF and GDS (``-j 10``, 26.6 minutes). Every
+check passed but ``record``, and ``frozen``, ``rebuilt``, ``levels`` and
+``faults`` had nothing to judge::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  goals        3 of 3 items passed
+    FAIL  record       13 of 14 items passed
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them):
+            excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL cir_top-base (not signed off): 29 passed; failed: record
+
+The recorded figures had been written by a partial run that left out the
+constraint checks, so the file lacked their four figures. A full run with
+``--record`` follows (see the runs table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - func
+     - slow 1.08 V 125 C
+     - +0.184
+     - +0.272
+   * - func
+     - typical 1.2 V 25 C
+     - +1.930
+     - +0.185
+   * - func
+     - fast 1.32 V -40 C
+     - +2.721
+     - +0.126
+   * - shift
+     - slow
+     - +0.453
+     - +0.272
+   * - shift
+     - typical
+     - +3.262
+     - +0.185
+   * - shift
+     - fast
+     - +4.784
+     - +0.126
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Static IR drop
+     - VDD 0.339% (4.07 mV), VSS 0.300% (3.60 mV)
+   * - Power, workload activity, typical corner
+     - 34.1 mW
+   * - Clock latency, skew, port skew
+     - 1.681 ns, 0.330 ns, 0.137 ns
+   * - Coverage
+     - 99.8% of lines, 99.5% of branches
+   * - Mutants
+     - 29 of 30 caught, 20 of 20 in control logic
+   * - DRC
+     - No marker; the kit's extra rules left out, as at a release
+   * - Wire length
+     - 4,457,170 um
