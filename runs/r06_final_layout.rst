@@ -136,8 +136,16 @@ check passed but ``record``, and ``frozen``, ``rebuilt``, ``levels`` and
     SIGNOFF FAIL cir_top-base (not signed off): 29 passed; failed: record
 
 The recorded figures had been written by a partial run that left out the
-constraint checks, so the file lacked their four figures. A full run with
-``--record`` follows (see the runs table).
+constraint checks, so the file lacked their four figures. A second full
+run on the same files with ``--record`` (``-j 14``, about 25 minutes)
+wrote all 16 figures to ``runs/signoff.csv`` and ended::
+
+    PASS  rtl          7 of 7 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cir_top-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The base revision is signed off by the command. The two late changes are
+not built yet, so the design as a whole is not signed off.
 
 .. list-table::
    :header-rows: 1

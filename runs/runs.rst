@@ -69,7 +69,7 @@ run has a record beside this table.
      - 2,276 x 1,138
    * - r06
      - fa1f80f
-     - GDS, full sign-off
+     - GDS, SIGNOFF PASS (base)
      - +0.184 (sign-off)
      - 0
      - +0.272 / +0.126 (sign-off)

@@ -12,11 +12,11 @@ IHP SG13G2: about 60,000 cells and eight SRAM macros at 137 MHz, with a
 
 ![Layout of cir_top](runs/images/layout.png)
 
-**Status: not signed off.** The base revision's layout (run r06) passed
-every check of the sign-off command in a full run except `record`, whose
-recorded figures lacked four constraint figures at the time. The two late
-changes are not built yet, and the size is a deviation from the statement
-of work's estimate. These items are in `signoff/pending`, and the runs that
+**Status: not signed off.** The base revision's layout (run r06) gives
+`SIGNOFF PASS` for `cir_top-base` in a full run of the sign-off command.
+The two late changes are not built yet, so the design as a whole is not
+signed off, and the size is a deviation from the statement of work's
+estimate. These items are in `signoff/pending`, and the runs that
 produced every figure below are in `runs/`. The RTL is frozen at commit
 de4e29b.
 
