@@ -92,7 +92,7 @@ define stage_report
 endef
 VIEWER := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place cts route finish views signoff ci-flow check-flow clean FORCE
+.PHONY: all synth floorplan place cts route finish views signoff ci-flow check-flow clean unit-sizes FORCE
 all: finish
 
 synth: $(SYNTH_NETLIST)
@@ -110,6 +110,17 @@ $(BUILD_DIR)/synth/synth.digest: FORCE
 $(SYNTH_NETLIST): $(BUILD_DIR)/synth/synth.digest
 	@echo "synth: $(DESIGN), SUB_TAPS=$(SUB_TAPS)"
 	$(call run_step,$(SYNTH),synth)
+
+# Cells per unit
+# A second synthesis keeps every unit whole, so that each gate carries the path
+# of its unit, and counts the cells of each; the flat netlist gives the total
+# that the layout takes.
+UNIT_MODULES := cir_crossing_test cir_pass_through cir_ingest_fifo cir_accumulator \
+  cir_accumulator_lane cir_search_control cir_noise_floor cir_residual_store cir_edge_scan \
+  cir_template_fit cir_subtract cir_report cir_apb_bridge cir_registers cir_reset_sync cir_sync
+unit-sizes: $(SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory synth BUILD_DIR=$(BUILD_DIR)/unit_sizes KEEP_MODULES="$(UNIT_MODULES)"
+	python3 flow/unit_sizes.py $(BUILD_DIR)/unit_sizes/synth/synth.v $(SYNTH_NETLIST) | tee $(REPORT_DIR)/unit_sizes.rpt
 
 # Floorplan, scan replacement and power grid
 $(BUILD_DIR)/floorplan/floorplan.digest: $(SYNTH_NETLIST) FORCE

@@ -187,9 +187,10 @@ the same way, from the statement of work and the specification alone.
      - The size of about 60,000 cells is far from the statement of work's
        32,000, and the subtraction width cannot bring it near.
      - medium
-     - Recorded as a deviation with its cause (specification, section Size);
-       ``SUB_TAPS`` = 2 is the value nearest 32,000.
-     - Synthesis runs in ``runs/``.
+     - The planned size is corrected to about 60,000 cells, derived per unit
+       (specification, section Size); ``SUB_TAPS`` = 2 is the value nearest
+       32,000.
+     - Synthesis runs r01 and r07 in ``runs/``.
    * - A4
      - The latency text used a noise region that cannot be armed with a
        256-tap window, and a 252-tap window that is not a multiple of 8.

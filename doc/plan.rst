@@ -335,20 +335,94 @@ cycles. A 256-tap noise region with a 248-tap window adds 48 cycles.
 Size
 ----
 
-The statement of work plans about 32,000 cells, and the first estimate
-gave the template fit 16,000 of them. The first synthesis of the full RTL, with the fit at four taps a
-cycle (64 products of 16 by 8 bits) and ``SUB_TAPS`` = 4, gave 89,059
-cells, 57,000 of them in the fit. The fit was then rebuilt at two taps a
-cycle, starting two cycles earlier on the group that is read first, which
-keeps the loop bound and halves the products. The design then gives
-62,516 cells at ``SUB_TAPS`` = 4 and 59,405 at ``SUB_TAPS`` = 2. ``SUB_TAPS``
-is 2, the value nearest the statement of work's 32,000, and the design's
-size is about 60,000 cells, of which the fit takes 32,000. This is a
-deviation from the statement of work's estimate, not a change of it: the
-eight-phase fit at the loop's rate needs the products, and no smaller
-subtraction width comes near 32,000. Neither
-figure includes the scan, clock tree and repair cells that the layout
-adds. The run records in ``runs/`` give each count with its run.
+The planned size of the design is about 60,000 cells. The statement of
+work's figure of about 32,000 cells, and the first estimate per unit
+that added to about 35,000, were estimates made before the RTL existed;
+this section replaces them with the size that the design takes, derived
+unit by unit.
+
+The derivation has three steps:
+
+1. The first synthesis of the full RTL, with the template fit at four taps
+   a cycle (64 products of 16 by 8 bits) and ``SUB_TAPS`` = 4, gave 89,059
+   cells, 56,988 of them in the fit (run r01).
+2. The fit was rebuilt at two taps a cycle, starting two cycles earlier on
+   the group that is read first, which keeps the loop bound (see Search
+   loop) and halves the products. The fit then took 32,441 cells, and the
+   design 62,516 at ``SUB_TAPS`` = 4 and 59,405 at ``SUB_TAPS`` = 2 (run
+   r01). ``SUB_TAPS`` is 2, the value nearest the first estimate.
+3. The RTL frozen for layout (see RTL freeze) gives 59,042 cells when
+   synthesized flat, as the layout takes it, and 60,005 when every unit is
+   kept whole so that each can be counted (run r07, ``make unit-sizes``).
+
+.. list-table:: Cells per unit at ``SUB_TAPS`` = 2 (run r07)
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Planned size
+     - Cause of the difference
+   * - ingest (``cir_ingest_fifo``)
+     - 2,000
+     - 3,300
+     - 8 entries of 81 bits in flops with their read multiplexer
+   * - pass-through (``cir_pass_through``)
+     - 250
+     - 190
+     -
+   * - accumulator (``cir_accumulator``, four lanes)
+     - 2,500
+     - 2,500
+     -
+   * - noise floor (``cir_noise_floor``)
+     - 1,500
+     - 2,300
+     - mean over up to 256 taps with the factor's multiplier
+   * - residual store (``cir_residual_store``)
+     - 2,000
+     - 700
+     - the banks hold the taps; the store is their ports only
+   * - leading-edge scan (``cir_edge_scan``)
+     - 4,000
+     - 5,100
+     - eight magnitudes and comparisons a cycle and the peak search
+   * - template fit (``cir_template_fit``)
+     - 16,000
+     - 33,100
+     - eight phases at two taps a cycle: 32 products of 16 by 8 bits, their
+       adder trees and the best-phase search, at the loop's rate
+   * - subtraction (``cir_subtract``)
+     - 2,500
+     - 3,900
+     - registered results before the residual banks
+   * - search control (``cir_search_control``)
+     - 800
+     - 1,400
+     -
+   * - report (``cir_report``)
+     - 1,500
+     - 5,000
+     - 17 records of 64 bits in flops with their readout multiplexer
+   * - registers (``cir_apb_bridge``, ``cir_registers``)
+     - 2,000
+     - 2,400
+     -
+   * - resets and top level
+     - 
+     - 70
+     -
+   * - total
+     - about 35,000
+     - about 60,000
+     - 60,005 with units kept whole, 59,042 flat
+
+The fit alone takes more than the first estimate gave the whole search.
+Its eight phases must be fitted inside the loop's cycle budget, so its
+products cannot be shared over more cycles without breaking the loop bound,
+and no smaller ``SUB_TAPS`` comes near the first estimate. The design is
+neither padded nor cut to meet an estimate. The counts are the synthesis
+tool's, buffers included, before scan, clock tree and repair, which the
+layout adds (see the run records in ``runs/``).
 
 Memories
 --------

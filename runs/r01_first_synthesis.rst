@@ -43,7 +43,8 @@ into one cycle to pay for it.
      - 62,516
      - 59,405
 
-``SUB_TAPS`` = 2 is the value nearest 32,000 and was chosen. The size
-remains a deviation from the statement of work's estimate, recorded in
-the specification, section Size. Cell counts are the synthesis tool's,
+``SUB_TAPS`` = 2 is the value nearest 32,000 and was chosen. The size was
+then recorded as a deviation from the statement of work's estimate; the
+specification's section Size now gives the corrected planned size per
+unit (run r07). Cell counts are the synthesis tool's,
 buffers included, before scan, clock tree and repair.

@@ -78,5 +78,17 @@ run has a record beside this table.
      - 72,477 placed
      - 46.05%
      - 2,276 x 1,138
+   * - r07
+     - 9d7a925 (RTL of de4e29b)
+     - synthesis, units kept whole
+     -
+     -
+     -
+     -
+     -
+     - 59,042 flat, 60,005 by unit
+     -
+     -
 
-Run r04 is the mutant and coverage run of the RTL and has no layout.
+Run r04 is the mutant and coverage run of the RTL and has no layout; run
+r07 counts the cells of each unit and has no layout.

@@ -99,3 +99,8 @@ max = 0
 [[goal]]
 figure = "bench_report_cycles"
 max = 1100
+
+# Outline fixed at RTL freeze: die 2,276 x 1,138 um, 2:1, long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 2590088

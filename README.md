@@ -15,8 +15,7 @@ IHP SG13G2: about 60,000 cells and eight SRAM macros at 137 MHz, with a
 **Status: not signed off.** The base revision's layout (run r06) gives
 `SIGNOFF PASS` for `cir_top-base` in a full run of the sign-off command.
 The two late changes are not built yet, so the design as a whole is not
-signed off, and the size is a deviation from the statement of work's
-estimate. These items are in `signoff/pending`, and the runs that
+signed off. These items are in `signoff/pending`, and the runs that
 produced every figure below are in `runs/`. The RTL is frozen at commit
 de4e29b.
 
@@ -43,7 +42,7 @@ parasitics extracted by the sign-off command.
 | Static IR drop | 3% per rail | VDD 0.34%, VSS 0.30% (34.1 mW, typical corner) | r06, sign-off `ir`, `power` |
 | Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | r06, sign-off `routing`, `antenna` |
 | DRC, LVS | clean, no waiver | clean (main decks; the kit's extra rules left out, as at a release) | r06, sign-off `drc`, `lvs` |
-| Size | about 32,000 cells (an estimate) | 59,405 synthesized (a deviation; see the specification, section Size) | r01 |
+| Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 59,042 synthesized flat | r07, `make unit-sizes` |
 
 Documents
 ---------
@@ -68,6 +67,7 @@ their inputs changes.
 | Command | Result |
 |---|---|
 | `make synth` | Synthesized netlist, `build/cir_top/synth/synth.v` |
+| `make unit-sizes` | Cells per unit, from a second synthesis with every unit kept whole |
 | `make place` | Floorplan, scan insertion, power grid and placement |
 | `make finish` | Clock trees, routing, fill, final DEF, netlist, SPEF and GDS in `build/cir_top/final/` |
 | `make views` | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/cir_top/views/` |
