@@ -13,6 +13,30 @@ This document gives everything that is seen at the ports and registers.
 The arithmetic of each step is defined in the specification, section
 Function, which this document does not repeat.
 
+Revisions
+---------
+
+The block is delivered in three revisions with the same ports, pins and
+timing views. They differ only as this table shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Crossing rule
+     - ``STATUS`` bit 11
+   * - base
+     - A window tap whose magnitude is above the threshold
+     - Reserved, reads 0
+   * - eco1
+     - The earlier of two adjacent window taps whose magnitudes are both above
+       the threshold, also across a residual word or an 8-tap group; the
+       last window tap never crosses
+     - Reserved, reads 0
+   * - eco2
+     - As base
+     - ``SATURATED``, a sticky flag, cleared by writing 1
+
 Clocks and resets
 -----------------
 
@@ -164,7 +188,8 @@ First-path record (``KIND`` = 0):
      - Local peak of the first crossing, in window taps
    * - 8:0
      - ``CROSSING_TAP``
-     - Earliest crossing, in window taps
+     - Earliest crossing, in window taps. In eco1 it is the earlier tap of the
+       first pair of adjacent taps that both cross
 
 Component record (``KIND`` = 1):
 
@@ -404,9 +429,11 @@ Reset values apply after ``core_rst_n``.
      - W1C
      - Set when a correlator reset ends an accumulation
    * - 11
-     - reserved
-     - RO
-     - 0; kept for a later accumulator-saturation flag
+     - ``SATURATED`` (eco2); reserved in base and eco1
+     - W1C (eco2); RO
+     - eco2: set when an addition of an accumulation saturates in I or Q of
+       any lane, and kept until a write of 1 clears it or ``core_rst_n``;
+       base and eco1: 0
    * - 12
      - ``READOUT_SLOT``
      - RO
@@ -423,6 +450,7 @@ Reset values apply after ``core_rst_n``.
 ``irq`` is high while ``(DONE and IRQ_ENABLE.DONE) or ((ARM_ERROR or
 ABORTED) and IRQ_ENABLE.ERROR)``. It follows the status bits within five
 ``apb_pclk`` cycles, and is low while ``apb_presetn`` is asserted.
+``SATURATED`` (eco2) is no source of ``irq``.
 
 Arming
 ------
@@ -479,7 +507,7 @@ Where requests meet
        the order is free. Records that the search has not reached keep the
        previous search's values until the search writes them
    * - Write of 1 to a ``STATUS`` flag in the cycle in which the hardware sets it
-     - The flag stays set
+     - The flag stays set. In eco2 this holds for ``SATURATED`` too
    * - ``report_ready`` held low across the end of a search
      - The search ends normally; the records wait in order, and the next arm is
        refused until the last one has been taken

@@ -140,7 +140,7 @@ defined as if the whole window were scanned again. The RTL starts a
 rescan at the 8-tap group that holds tap ``max(0, min(c, s) - 1)``, where
 ``c`` is the previous crossing, because no earlier tap has changed and no
 earlier tap crossed. This gives the same crossing as a full scan under the
-base rule and under the two-tap rule of the first late change alike. A
+base rule and under the two-tap rule of change order 1 alike (see Revisions). A
 crossing that is not reduced below the threshold by its subtraction is
 found again, and the loop fits around it again.
 
@@ -611,7 +611,7 @@ RTL freeze
 The RTL (``rtl/`` and the file list in ``design.json``) is frozen at commit de4e29b, with
 ``SUB_TAPS`` = 2, and the outline above is fixed from then on. A later
 change to the RTL needs a reason from a report, a review or a failing
-test, and the two late changes are made as ECOs on the routed database.
+test, and the two change orders are made as ECOs on the routed database (see Revisions).
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
 Metal5 stripes and vertical TopMetal1 stripes, with the supply pins on
@@ -619,21 +619,135 @@ TopMetal1. Metal5 stripes cross every macro to strap its supply pins.
 TopMetal2 is left to the chip. Static IR drop is at most 3% on VDD and on
 VSS, with the block fed at its TopMetal1 pins.
 
-Late changes
-------------
+Revisions
+---------
 
-The netlist freezes at base sign-off, and two changes follow as ECOs on
-the routed database, each adding or resizing at most 200 cells and moving
-at most 400.
+The netlist froze at base sign-off. Two change orders follow as ECOs on
+the routed base database, and each gives a revision of its own:
 
-1. The leading-edge test accepts a crossing only where two adjacent taps
-   cross, including across word and group boundaries. The crossing is the
-   earlier tap of the pair. ``cir_crossing_test`` already receives the
-   magnitude of the tap that follows its group, so the change stays inside
-   that module.
-2. A sticky accumulator-saturation flag in ``STATUS`` bit 11, set when any
-   addition of the accumulation saturates, and cleared by writing 1.
+.. list-table::
+   :header-rows: 1
 
-Spare gates are placed near the crossing test and near the status
-register, and spare scan flops on core clock leaves, from the first
-placement.
+   * - Revision
+     - Sign-off name
+     - Change
+   * - base
+     - ``cir_top-base``
+     - None: the frozen RTL
+   * - eco1
+     - ``cir_top-eco1``
+     - Change order 1, the two-tap crossing rule
+   * - eco2
+     - ``cir_top-eco2``
+     - Change order 2, the sticky accumulator-saturation flag
+
+Both ECOs start from the same base database, so eco2 does not hold change
+order 1. Everything not named below is the same in all three revisions.
+
+Change order 1: two-tap crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In eco1, window tap ``c`` crosses only when its magnitude and the
+magnitude of tap ``c + 1`` are both strictly greater than the threshold.
+The crossing is the smallest such ``c``, and it is the earlier tap of the
+pair. Every other rule of the search stays as it is:
+
+* The pair may lie in one residual word, span two words of a group, or
+  span two 8-tap groups. The scan compares tap 7 of each group with tap 0
+  of the next.
+* A tap outside the window reads as zero, so the last window tap can never
+  cross, whatever follows it in the residual store.
+* The peak ``p`` is the tap of largest magnitude among ``c`` to ``c + 7``,
+  the earliest on a tie, as in the base. Taps ``c`` and ``c + 1`` both
+  cross, so the peak is always inside the window.
+* A rescan still starts at the group that holds tap
+  ``max(0, min(c, s) - 1)``. Taps before ``min(c, s)`` are unchanged, and
+  no pair that starts before ``c`` existed in the previous scan, so the
+  earliest pair that the subtraction can make starts at ``min(c, s) - 1``,
+  whose partner is the first tap that may have changed.
+* When no pair crosses, the first-path record is sent with ``VALID`` clear
+  and ``LAST`` set, and the search ends, as in the base.
+
+An isolated tap above the threshold is no longer a crossing, so on the
+same CIR the first path of eco1 is the same as the base's or later.
+
+Change order 2: saturation flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In eco2, ``STATUS`` bit 11 is ``SATURATED``, a sticky flag. It is set when
+an addition of an accumulation saturates in I or in Q of any of the four
+lanes, and cleared by a write of 1 to bit 11 of ``STATUS``. A write of 0
+leaves it as it is. When a clear and a new saturation meet in one core
+cycle, the flag stays set, as for the other ``STATUS`` flags. The flag is
+cleared by ``core_rst_n`` only; an arm leaves it as it is, so it tells
+whether any accumulation since the last clear saturated. The first symbol
+of an accumulation is written, not added, and cannot set it. The flag is
+no source of ``irq``.
+
+The lane registers a saturation in the cycle after its addition, and the
+flag is set in the cycle after that.
+
+ECO plan
+~~~~~~~~
+
+Each ECO is a script on the routed base database (``flow/eco1.tcl``,
+``flow/eco2.tcl``), run by ``make eco1`` and ``make eco2``. The RTL and
+testbench changes of each revision are a patch in ``eco/``, which make
+applies to a copy of the frozen files, so that make still builds the base
+from ``rtl/`` and ``tb/`` as they are. The new logic of each change is
+written as a small module in ``eco/`` over signals that the base netlist
+keeps by name (register outputs and the crossing test's pins), and is
+synthesized on its own. The script then places those gates, on spare
+cells of the same kind where the group near the change has them, connects
+them, and routes only the nets that it touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - eco1
+     - eco2
+   * - Changed function
+     - ``crossing[i]`` of ``u_crossing_test`` becomes the AND of the base
+       outputs ``i`` and ``i + 1``; output 7 takes a ninth comparison of the
+       next group's tap 0
+     - New flag register; bit 11 of the APB response register takes the
+       flag on a ``STATUS`` read
+   * - New logic
+     - Eight AND gates and one 16-bit comparison with the 20-bit threshold
+     - The flag's set and clear, and the read term
+   * - Spare cells near
+     - ``u_crossing_test``
+     - The status flags of ``u_registers``
+   * - New flop
+     - None
+     - One spare scan flop of the status group, renamed
+       ``u_registers.saturated_flag``: already on a ``core_clk`` leaf and in
+       its chain; its reset pin moves from the tie cell to the core reset
+   * - Budget
+     - At most 200 cells added or resized and 400 moved
+     - The same
+
+The spare groups hold, each, 40 gates (NAND2, NOR2, inverters, AOI21,
+OAI21, AOI22, MUX2, XOR2, NAND3), 8 scan flops on ``core_clk`` leaves and
+in the chains, and their tie cells. Macros, pins, the clock tree and the
+grid are not touched. Cells of the base stay where they are; only new
+cells are legalized, into free sites near the change. Timing is repaired
+after the edit where a new path needs it, and each repair counts against
+the budget.
+
+The new paths of eco1 run from the edge scan's magnitude registers and
+the threshold register through one comparison and one AND gate into the
+scan's stop and earliest-crossing logic. The comparison of tap 8 has the
+same depth as the other eight, so the AND gate adds about one gate delay
+to paths that exist in the base. The new paths of eco2 run from the APB
+bridge's held request, the lanes' saturation registers and the flag
+through a few gates into the flag and the response register, in one
+``core_clk`` cycle; the held request and response are the bridge's own
+crossing, which the synchronized request and acknowledge qualify, as in
+the base.
+
+Each revision's sign-off configuration has the base's limits and a
+``[frozen]`` table that starts from the base layout. The equivalence tool
+proves each ECO netlist equal to its patched RTL, and the scan shift
+simulation and the four-state reset check run on it.
