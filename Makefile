@@ -291,5 +291,6 @@ clean:
 # Continuous integration and sign-off targets
 include ci.mk
 include tools/netsim.mk
+include eco.mk
 
 FORCE:

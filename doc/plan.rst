@@ -701,6 +701,15 @@ synthesized on its own. The script then places those gates, on spare
 cells of the same kind where the group near the change has them, connects
 them, and routes only the nets that it touched.
 
+In the base netlist, synthesis removed the lanes' saturation registers,
+since nothing read them. Change order 2 therefore brings them back, one
+for each lane, and takes each lane's saturation from its adder: the OR of
+the two nets of the adder that flag an overflow above and below the 16-bit
+range, for I and for Q. The ECO finds those nets by their function, by
+simulating each lane's adder in the base netlist against the
+specification's saturation condition, and the equivalence proof confirms
+them.
+
 .. list-table::
    :header-rows: 1
 
@@ -711,19 +720,21 @@ them, and routes only the nets that it touched.
      - ``crossing[i]`` of ``u_crossing_test`` becomes the AND of the base
        outputs ``i`` and ``i + 1``; output 7 takes a ninth comparison of the
        next group's tap 0
-     - New flag register; bit 11 of the APB response register takes the
-       flag on a ``STATUS`` read
+     - New flag register and four lane saturation registers; bit 11 of the
+       APB response register takes the flag on a ``STATUS`` read
    * - New logic
      - Eight AND gates and one 16-bit comparison with the 20-bit threshold
-     - The flag's set and clear, and the read term
+     - Each lane's saturation (an OR of four adder nets and the stage-2
+       valid), the flag's set and clear, and the read term
    * - Spare cells near
      - ``u_crossing_test``
      - The status flags of ``u_registers``
-   * - New flop
+   * - New flops
      - None
-     - One spare scan flop of the status group, renamed
-       ``u_registers.saturated_flag``: already on a ``core_clk`` leaf and in
-       its chain; its reset pin moves from the tie cell to the core reset
+     - Five spare scan flops of the status group, renamed
+       ``u_registers.saturated_flag`` and ``u_accumulator.u_laneN.saturated``:
+       already on ``core_clk`` leaves and in their chains; their reset pins
+       move from the tie cell to the core reset
    * - Budget
      - At most 200 cells added or resized and 400 moved
      - The same
@@ -740,10 +751,11 @@ The new paths of eco1 run from the edge scan's magnitude registers and
 the threshold register through one comparison and one AND gate into the
 scan's stop and earliest-crossing logic. The comparison of tap 8 has the
 same depth as the other eight, so the AND gate adds about one gate delay
-to paths that exist in the base. The new paths of eco2 run from the APB
-bridge's held request, the lanes' saturation registers and the flag
-through a few gates into the flag and the response register, in one
-``core_clk`` cycle; the held request and response are the bridge's own
+to paths that exist in the base. The new paths of eco2 run from each lane's
+adder, through an OR and a wire to its saturation register in the status
+group, and from the APB bridge's held request, the saturation registers
+and the flag through a few gates into the flag and the response register,
+each in one ``core_clk`` cycle; the held request and response are the bridge's own
 crossing, which the synchronized request and acknowledge qualify, as in
 the base.
 

@@ -1,4 +1,6 @@
-# Base revision: files of the frozen layout
+# Base revision: the frozen RTL and its layout
+design = "design.json"
+
 [files]
 synth = "$build/synth/synth.v"
 def = "$build/final/final.def"

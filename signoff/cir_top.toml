@@ -1,7 +1,6 @@
 # Phalaborwa-CIR sign-off, base and late-change revisions
 include = ["signoff/cir_top.limits.toml", "signoff/$variant.toml"]
 name = "cir_top-$variant"
-design = "design.json"
 patience = 3
 
 [vars]
