@@ -17,3 +17,7 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -ve
 
 # Options that only the layout tool takes, read by the flow's setup
 export TOOL_OPTIONS := $(wildcard tools/$(PNR_TOOL)_options.tcl)
+
+# The new logic of an ECO is synthesized on its own
+CONE_SCRIPT := tools/cone.tcl
+CONE_SYNTH = $(SYNTH_TOOL) $(CONE_SCRIPT)
