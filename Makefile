@@ -262,7 +262,7 @@ signoff:
 	echo "signoff: flow done in $$(( $$(date +%s) - start )) s"
 	$(call signoff_step,sign-off command,timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF_CONFIG) \
 	  -D build=$(SIGNOFF_BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT),signoff_command)
-	$(call signoff_step,sign-off verdict,tail -n 1 $(SIGNOFF_LOG_DIR)/signoff_command.log | grep -x 'SIGNOFF PASS',signoff_verdict)
+	$(call signoff_step,sign-off verdict,tail -n 1 $(SIGNOFF_LOG_DIR)/signoff_command.log | grep -E '^SIGNOFF PASS( |$$)',signoff_verdict)
 	$(call signoff_step,floorplan and scan targets on the final layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
 	  STAGE_DB=$(SIGNOFF_BUILD_DIR)/final/final.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
 	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,check_targets_final)
@@ -292,5 +292,6 @@ clean:
 include ci.mk
 include tools/netsim.mk
 include eco.mk
+include tools/eco_equiv.mk
 
 FORCE:

@@ -6,7 +6,8 @@
 ECO_REVISIONS := eco1 eco2
 ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json
 
-.PHONY: eco-sources $(addsuffix -sources,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS))
+.PHONY: eco-sources ecos $(ECO_REVISIONS) $(addsuffix -sources,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS))
+ecos: $(ECO_REVISIONS)
 eco-sources: $(addsuffix -sources,$(ECO_REVISIONS))
 
 define eco_revision
@@ -31,6 +32,42 @@ $(1)-sources: $(BUILD_DIR)/$(1)/design.json
 $(1)-synth: $(BUILD_DIR)/$(1)/design.json
 	@files=$$$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$<); \
 	$$(MAKE) --no-print-directory synth BUILD_DIR=$(BUILD_DIR)/$(1) DESIGN_JSON=$$< RTL_FILES="$$$$files"
+
+# Synthesize the new logic of the change on its own
+$(BUILD_DIR)/$(1)/cone/cone.digest: FORCE
+	$$(call digest,eco/$(1)_cone.sv eco/$(1)_cone.sdc $(CONE_SCRIPT) $(SLOW_LIBS),top=$(1)_cone dont_use=$(DONT_USE_CELLS))
+
+$(BUILD_DIR)/$(1)/cone/cone.v: $(BUILD_DIR)/$(1)/cone/cone.digest
+	$$(call run_step,env CONE_TOP=$(1)_cone CONE_RTL=eco/$(1)_cone.sv CONE_SDC=eco/$(1)_cone.sdc CONE_NETLIST=$$@ \
+	  $(CONE_SYNTH),$(1)_cone)
+	@test -s $$@ || { echo "$(1): FAIL, no netlist of the new logic"; exit 1; }
+
+# Find the base nets that the change joins
+$(BUILD_DIR)/$(1)/nets.digest: $(FINAL_DB) FORCE
+	$$(call digest,$(BUILD_DIR)/final/final.v flow/eco_nets.py tests/netlist/netlist.py tests/netlist/liberty.py,)
+
+$(BUILD_DIR)/$(1)/nets.tcl: $(BUILD_DIR)/$(1)/nets.digest
+	$$(call run_step,python3 flow/eco_nets.py $(1) $(BUILD_DIR)/final/final.v $(firstword $(SLOW_LIBS)) $$@,$(1)_nets)
+
+# Edit, place and route the change on the routed base
+$(BUILD_DIR)/$(1)/final/final.digest: $(FINAL_DB) $(BUILD_DIR)/$(1)/cone/cone.v $(BUILD_DIR)/$(1)/nets.tcl FORCE
+	$$(call digest,$(FINAL_DB) $(BUILD_DIR)/$(1)/cone/cone.v $(BUILD_DIR)/$(1)/nets.tcl $(SDC_FILE) $(FLOW_COMMON) \
+	  flow/eco.tcl flow/$(1).tcl $(VIEWS) $(TOOL_OPTIONS),)
+
+$(BUILD_DIR)/$(1)/final/final.odb: $(BUILD_DIR)/$(1)/final/final.digest
+	$$(call run_step,env BUILD_DIR=$(BUILD_DIR)/$(1) ECO=$(1) ECO_DIR=$(BUILD_DIR)/$(1) BASE_DB=$(FINAL_DB) \
+	  CONE_NETLIST=$(BUILD_DIR)/$(1)/cone/cone.v ECO_NETS=$(BUILD_DIR)/$(1)/nets.tcl $(PNR) flow/$(1).tcl,$(1))
+
+$(BUILD_DIR)/$(1)/final/final.gds: $(BUILD_DIR)/$(1)/final/final.odb
+	$$(call run_step,$(KLAYOUT) -rd def_file=$$(basename $$<).def -rd gds_file=$$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -r flow/gds.py,$(1)_gds)
+	$$(call run_step,env BUILD_DIR=$(BUILD_DIR)/$(1) STAGE=final STAGE_DB=$$< $(PNR) flow/report.tcl,$(1)_report)
+	$$(call run_step,env BUILD_DIR=$(BUILD_DIR)/$(1) STAGE=final STAGE_DEF=$$(basename $$<).def QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) flow/image.tcl,$(1)_image)
+
+$(1): $(BUILD_DIR)/$(1)/final/final.gds
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))

@@ -7,3 +7,21 @@ design = "$build/eco2/design.json"
 synth = "$build/eco2/synth/synth.v"
 def = "$build/eco2/final/final.def"
 gds = "$build/eco2/final/final.gds"
+
+# The frozen base
+# The ECO starts from the routed base layout. Its ports, pin shapes and
+# order, outline, clock tree and the places of the base cells are kept.
+[frozen]
+start = "$build/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a late change on the signed-off base: only the change's own cells are added or edited"
+
+# Budgets of the change order
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_resized"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 400
