@@ -123,7 +123,7 @@ def input_samples(signal, settings, seed, amplitude):
             yield symbol, tap, sample_i, sample_q
 
 
-def accumulate(signal, settings, seed, amplitude, shift=preshift):
+def accumulate(signal, settings, seed, amplitude, shift=preshift, events=None):
     cir = [ZERO] * settings.symbol_taps
     saturated = False
     for symbol, tap, sample_i, sample_q in input_samples(signal, settings, seed, amplitude):
@@ -132,11 +132,22 @@ def accumulate(signal, settings, seed, amplitude, shift=preshift):
         if symbol == 0:
             cir[tap] = (value_i, value_q)
             continue
-        sum_i = cir[tap][0] + value_i
-        sum_q = cir[tap][1] + value_q
-        cir[tap] = (sat16(sum_i), sat16(sum_q))
-        saturated = saturated or cir[tap] != (sum_i, sum_q)
+        sums = (cir[tap][0] + value_i, cir[tap][1] + value_q)
+        cir[tap] = (sat16(sums[0]), sat16(sums[1]))
+        saturated = saturated or cir[tap] != sums
+
+        # Note each saturating addition by symbol, tap and part
+        if events is not None:
+            for part, total, kept in zip("IQ", sums, cir[tap]):
+                if total != kept:
+                    events.append((symbol, tap, part))
     return cir, saturated
+
+
+def saturated_lanes(signal, settings, seed, amplitude):
+    events = []
+    accumulate(signal, settings, seed, amplitude, events=events)
+    return {(tap % 4, part) for _, tap, part in events}
 
 
 # Noise floor and window
@@ -294,6 +305,31 @@ def make_records(result, settings):
     return records
 
 
+# Revisions
+
+@dataclass(frozen=True)
+class Revision:
+    name: str
+    two_tap: bool = False
+    saturated_flag: bool = False
+
+
+REVISIONS = {
+    "base": Revision("base"),
+    "eco1": Revision("eco1", two_tap=True),
+    "eco2": Revision("eco2", saturated_flag=True),
+}
+BASE = REVISIONS["base"]
+
+
+def get_revision(revision):
+    if isinstance(revision, Revision):
+        return revision
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
+    return REVISIONS[revision]
+
+
 # Whole measurement
 
 @dataclass
@@ -313,11 +349,28 @@ class Measurement:
     cir: list = None
     acc_saturated: bool = False
     search: SearchResult = None
+    revision: Revision = BASE
+
+    @property
+    def sets_saturated(self):
+        # STATUS bit 11 is reserved outside eco2 and reads 0
+        return self.revision.saturated_flag and self.acc_saturated
 
 
-def run_case(case, two_tap=False, rescan="full"):
+def run_case(case, revision=BASE, rescan="full"):
+    revision = get_revision(revision)
     if not arm_accepted(case.settings):
-        return Measurement(False)
+        return Measurement(False, revision=revision)
     cir, saturated = accumulate(case.signal, case.settings, case.seed, case.noise_amplitude)
-    result = search(cir, case.settings, case.template, case.gains, two_tap, rescan)
-    return Measurement(True, cir, saturated, result)
+    result = search(cir, case.settings, case.template, case.gains, revision.two_tap, rescan)
+    return Measurement(True, cir, saturated, result, revision)
+
+
+# Sticky STATUS.SATURATED across measurements
+
+def saturated_after(flag, measurement, cleared=False):
+    # A clear is taken as written before the arm. One that meets a saturating
+    # addition leaves the flag set, as the measurement's own saturation does.
+    if not measurement.revision.saturated_flag:
+        return False
+    return (flag and not cleared) or measurement.acc_saturated

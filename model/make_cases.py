@@ -9,7 +9,8 @@ import sys
 from pathlib import Path
 
 from case_format import case_words, format_words
-from cir_model import Case, Settings, magnitude, run_case, search
+from cir_model import (ZERO, Case, Settings, accumulate, clamp_sample, magnitude, run_case,
+                       saturated_lanes, search)
 
 CASES_DIR = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
@@ -282,9 +283,161 @@ CASES = (workload, sym496, sym_min, long_rounding, preshift7, saturate, window_w
          one_symbol)
 
 
+# Change order 1: directed crossing cases
+
+def directed(window, symbol_count=1, floor=20, factor=64):
+    # No noise and a flat noise region, so the threshold is floor * factor / 16
+    # and the CIR is symbol_count times the signal
+    settings = Settings(128, symbol_count, 0, 64, 64, 64, factor)
+    signal = [(floor, 0)] * 64 + list(window)
+    return settings, 0, 0, signal
+
+
+def pair_window(delay, amplitude=300, angle=20, spikes=()):
+    # A pulse between two taps lifts exactly those two above a threshold of 80
+    window = channel(64, [(delay, amplitude, angle)])
+    for tap, value in spikes:
+        window[tap] = value
+    return window
+
+
+def isolated_taps():
+    # Spikes alone at an odd tap, an even tap, the end and the start of a
+    # group, and one beside a tap that only equals the threshold
+    spikes = ((5, (300, 0)), (10, (0, -300)), (15, (-200, 150)), (24, (250, 250)),
+              (30, (300, 0)), (31, (80, 0)))
+    return directed(pair_window(44.4, spikes=spikes))
+
+
+def pair_in_word():
+    return directed(pair_window(20.4, spikes=((3, (0, 300)),)))
+
+
+def pair_across_word():
+    return directed(pair_window(21.5, spikes=((6, (300, 0)),)))
+
+
+def pair_across_group():
+    return directed(pair_window(31.5, spikes=((7, (-300, 0)),)))
+
+
+def stale_window():
+    # A flat CIR under a threshold of 255/16 of itself finds nothing, so the
+    # residual store keeps the copied window up to tap 111
+    settings = Settings(128, 1, 0, 16, 112, 16, 255)
+    return settings, 0, 0, [(300, 0)] * 128
+
+
+def pair_outside_window():
+    # Window tap 63 crosses alone. Tap 64 is symbol tap 0, which is high, and
+    # residual tap 64 still holds stale_window's copy, which the fit around
+    # the pair at taps 60 and 61 spans. Tap 56 crosses alone too, and it is
+    # the tap that the banks still hold when the scan passes the window end.
+    window = channel(64, [(10.5, 300, 20), (60.5, 300, 20)])
+    window[56] = (300, 0)
+    window[63] = (300, 0)
+    settings, seed, amplitude, signal = directed(window)
+    signal[0] = (300, 0)
+    return settings, seed, amplitude, signal
+
+
+def pair_rescan():
+    # The weaker pair across the group boundary at tap 40 is found by the
+    # rescan from group 1, past the lone spike at tap 20
+    window = channel(64, [(12.5, 400, 0), (39.5, 200, 300)])
+    window[20] = (300, 0)
+    return directed(window)
+
+
+def pair_rescan_early():
+    # The fit from tap 24 lifts tap 24, so taps 23 and 24 form a pair that the
+    # rescan must find in group 2, one group before the fit start. This needs
+    # a template whose first coefficient is negative.
+    settings, seed, amplitude, signal = directed([ZERO] * 64, 2, 50, 16)
+    for tap, value in ((23, (75, 0)), (24, (-45, 0)), (26, (100, 0)), (27, (500, 0))):
+        signal[64 + tap] = value
+    template = [[-127, 0, 0, 127, 0, 0, 0, 0] for _ in range(8)]
+    return settings, seed, amplitude, signal, template, [520] * 8
+
+
+def no_pair():
+    # Every odd window tap crosses, and no two of them are adjacent
+    window = [ZERO] * 64
+    for tap in range(1, 64, 2):
+        window[tap] = ((200, 0), (0, 200), (-150, 150), (0, -200))[tap % 8 // 2]
+    return directed(window)
+
+
+def one_symbol_full():
+    # one_symbol keeps 14 components under the two-tap rule; this channel has 16
+    settings = Settings(508, 1, 0, 120, 256, 64, 64)
+    rng = random.Random(204)
+    paths = multipath(rng, 160.3, 200, 26, 6.0, 420, 70)
+    return settings, 0x15E1A001, 16, channel(508, paths)
+
+
+ECO1_CASES = (isolated_taps, pair_in_word, pair_across_word, pair_across_group, stale_window,
+              pair_outside_window, pair_rescan, pair_rescan_early, no_pair, one_symbol_full)
+
+
+# Change order 2: saturation cases
+
+SATURATION_TAP = 44
+
+
+def saturate_lane(lane, part):
+    # Tap 44 + lane saturates in one part only, and only in the last of 65
+    # symbols. Lanes 0 and 2 overflow upwards in I and downwards in Q, lanes 1
+    # and 3 the other way round.
+    settings = Settings(80, 65, 0, 16, 64, 16, 64)
+    signal = channel(80, [(30.3, 150, 40), (57.6, 100, 200)])
+    upward = (lane % 2 == 0) == (part == "i")
+    limit = 511 if upward else -512
+    signal[SATURATION_TAP + lane] = (limit, 60) if part == "i" else (60, limit)
+    return settings, 0x5A700000 + 16 * lane + (part == "q"), 4, signal
+
+
+def saturation_case(lane, part):
+    def function():
+        return saturate_lane(lane, part)
+    function.__name__ = f"saturate_lane{lane}_{part}"
+    return function
+
+
+def limit_no_saturation():
+    # 64 symbols reach -32768 exactly and 32704, and never saturate
+    settings = Settings(80, 64, 0, 16, 64, 16, 64)
+    signal = channel(80, [(30.3, 150, 40)])
+    signal[:16] = [(12, 0)] * 16
+    signal[40] = (-512, 511)
+    signal[45] = (511, -512)
+    return settings, 0, 0, signal
+
+
+def quiet_workload():
+    # At most 64 symbols of 10-bit samples can never leave 16 bits, and the
+    # first path comes within 4% of the limit
+    settings = Settings(508, 64, 0, 120, 256, 64, 64)
+    rng = random.Random(301)
+    paths = multipath(rng, 160.0, 500, 26, 6.0, 420, 70)
+    paths[0] = (160.0, 500, 180)
+    return settings, 0x0A1E7001, 64, channel(508, paths)
+
+
+def saturate_held():
+    # Every tap at both limits, so from the 65th symbol on every addition of
+    # every lane saturates in I and in Q
+    settings = Settings(80, 400, 0, 16, 64, 16, 64)
+    return settings, 0, 0, [(511, -512)] * 80
+
+
+ECO2_CASES = tuple(saturation_case(lane, part) for lane in range(4) for part in "iq") + (
+    limit_no_saturation, quiet_workload, saturate_held)
+
+
 # Properties each case is built for
 
-def check_case(case, measurement):
+def check_base(case, measurement):
     name = case.name
     result = measurement.search
     window_taps = case.settings.window_taps
@@ -340,39 +493,135 @@ def check_case(case, measurement):
         check(result.threshold == 30, f"{name}: threshold {result.threshold}")
         check((result.crossing, result.peak) == (9, 12), f"{name}: first crossing and peak")
 
+def check_eco1(case, measurement, base, shortcut):
+    name = case.name
+    result = measurement.search
+    check(measurement.accepted == base.accepted, f"{name}: arm outcome differs from the base")
+    if not measurement.accepted:
+        return
+    iterations = result.iterations
+    base_crossing = base.search.crossing
+
+    # The two-tap rule can only move the first path later
+    if result.crossing is not None:
+        check(base_crossing is not None and result.crossing >= base_crossing,
+              f"{name}: first crossing {result.crossing} before the base's {base_crossing}")
+    if name in ("workload", "one_symbol_full"):
+        check(result.components == 16, f"{name}: {result.components} components, not 16")
+    if name in ("no_crossing", "no_pair", "stale_window"):
+        check(not result.first_path_valid and len(result.records) == 1,
+              f"{name}: crossing found")
+    elif name in [function.__name__ for function in ECO1_CASES]:
+        check(result.first_path_valid, f"{name}: no crossing")
+    if name == "no_pair":
+        check(base_crossing is not None, f"{name}: the base finds no crossing either")
+    if name == "isolated_taps":
+        check(base_crossing == 5 and result.crossing == 44, f"{name}: crossing {result.crossing}")
+    if name == "pair_in_word":
+        check(result.crossing == 20 and base_crossing == 3, f"{name}: crossing {result.crossing}")
+    if name == "pair_across_word":
+        check(result.crossing == 21 and base_crossing == 6, f"{name}: crossing {result.crossing}")
+    if name == "pair_across_group":
+        check(result.crossing == 31 and base_crossing == 7, f"{name}: crossing {result.crossing}")
+    if name == "pair_outside_window":
+        last = case.settings.window_taps - 1
+        check({i.crossing for i in iterations} == {10, 60}, f"{name}: crossings")
+        check(max(i.start for i in iterations) + 7 > last, f"{name}: no fit past the end")
+        check(56 in {i.crossing for i in base.search.iterations},
+              f"{name}: the base never crosses at tap 56")
+    if name == "pair_rescan":
+        second = shortcut.iterations[1]
+        check((second.crossing, second.scan_group) == (39, 1), f"{name}: second scan")
+        check(20 not in [i.crossing for i in iterations], f"{name}: lone spike crossed")
+    if name == "pair_rescan_early":
+        first, second = shortcut.iterations[:2]
+        check((first.crossing, first.peak, first.start) == (26, 27, 24), f"{name}: first fit")
+        check((second.crossing, second.scan_group) == (23, 2), f"{name}: second scan")
+
+
+def check_eco2(case, measurement):
+    name = case.name
+    check(measurement.accepted, f"{name}: arm refused")
+    lanes = saturated_lanes(case.signal, case.settings, case.seed, case.noise_amplitude)
+    check(measurement.acc_saturated == bool(lanes), f"{name}: saturation flag and events differ")
+    if name.startswith("saturate_lane"):
+        lane, part = int(name[13]), name[-1].upper()
+        check(lanes == {(lane, part)}, f"{name}: saturates in {sorted(lanes)}")
+        events = []
+        accumulate(case.signal, case.settings, case.seed, case.noise_amplitude, events=events)
+        last = case.settings.symbol_count - 1
+        check(events == [(last, SATURATION_TAP + lane, part)], f"{name}: saturations {events}")
+    if name == "saturate_held":
+        check(lanes == {(lane, part) for lane in range(4) for part in "IQ"},
+              f"{name}: saturates in {sorted(lanes)}")
+    if name in ("limit_no_saturation", "quiet_workload"):
+        check(not lanes, f"{name}: saturates in {sorted(lanes)}")
+        largest = max(max(abs(tap[0]), abs(tap[1])) for tap in measurement.cir)
+        check(largest >= 30000, f"{name}: largest CIR value {largest}")
+    if name == "limit_no_saturation":
+        check(measurement.cir[40] == (-32768, 32704), f"{name}: tap 40 is {measurement.cir[40]}")
+
 
 def build_case(function):
-    settings, seed, amplitude, signal = function()
-    return Case(function.__name__, settings, seed, amplitude, TEMPLATE, GAINS, signal)
+    settings, seed, amplitude, signal, *template = function()
+    template, gains = template if template else (TEMPLATE, GAINS)
+
+    # Limit the signal to the 10 bits that the case file holds
+    signal = [(clamp_sample(i), clamp_sample(q)) for i, q in signal]
+    return Case(function.__name__, settings, seed, amplitude, template, gains, signal)
+
+
+REVISION_CASES = {
+    "base": CASES,
+    "eco1": CASES + ECO1_CASES,
+    "eco2": ECO2_CASES,
+}
+
+
+def write_revision(revision, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    for function in REVISION_CASES[revision]:
+        case = build_case(function)
+        measurement = run_case(case, revision)
+
+        # Confirm that the rescan shortcut of the RTL gives the same search
+        shortcut = None
+        if measurement.accepted:
+            shortcut = search(measurement.cir, case.settings, case.template, case.gains,
+                              measurement.revision.two_tap, rescan="group")
+            check(shortcut.records == measurement.search.records,
+                  f"{case.name}: group rescan differs")
+        if revision == "base":
+            check_base(case, measurement)
+        elif revision == "eco1":
+            check_eco1(case, measurement, run_case(case), shortcut)
+        else:
+            check_eco2(case, measurement)
+
+        text = format_words(case_words(case, measurement))
+        (folder / f"{case.name}.hex").write_text(text)
+        if measurement.accepted:
+            result = measurement.search
+            print(f"{revision} {case.name:22s} records {len(result.records):2d}  components "
+                  f"{result.components:2d}  threshold {result.threshold:6d}  saturated "
+                  f"{int(measurement.acc_saturated)}")
+        else:
+            print(f"{revision} {case.name:22s} arm refused")
+    print(f"wrote {len(REVISION_CASES[revision])} {revision} cases to {folder}")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
-    parser.add_argument("--out", type=Path, default=CASES_DIR, help="output folder")
+    parser.add_argument("--out", type=Path, default=CASES_DIR,
+                        help="output folder; eco1 and eco2 go into folders of those names in it")
+    parser.add_argument("--revision", choices=("all",) + tuple(REVISION_CASES), default="all",
+                        help="revision whose cases are written")
     arguments = parser.parse_args()
-    arguments.out.mkdir(parents=True, exist_ok=True)
 
-    for function in CASES:
-        case = build_case(function)
-        measurement = run_case(case)
-
-        # Confirm that the rescan shortcut of the RTL gives the same search
-        if measurement.accepted:
-            shortcut = search(measurement.cir, case.settings, case.template, case.gains,
-                              rescan="group")
-            check(shortcut.records == measurement.search.records,
-                  f"{case.name}: group rescan differs")
-        check_case(case, measurement)
-
-        text = format_words(case_words(case, measurement))
-        (arguments.out / f"{case.name}.hex").write_text(text)
-        if measurement.accepted:
-            result = measurement.search
-            print(f"{case.name:18s} records {len(result.records):2d}  components "
-                  f"{result.components:2d}  threshold {result.threshold}")
-        else:
-            print(f"{case.name:18s} arm refused")
-    print(f"wrote {len(CASES)} cases to {arguments.out}")
+    for revision in REVISION_CASES:
+        if arguments.revision in ("all", revision):
+            folder = arguments.out if revision == "base" else arguments.out / revision
+            write_revision(revision, folder)
     return 0
 
 

@@ -11,22 +11,26 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 import cir_model  # noqa: E402
-from case_format import case_from_words, case_words, format_words, parse_words  # noqa: E402
+from case_format import (REVISION_CODES, REVISION_WORD, case_from_words, case_words,  # noqa: E402
+                         format_words, parse_words, revision_from_words)
 from cir_model import (ZERO, Settings, accumulate, arm_accepted, compute_threshold,  # noqa: E402
                        component_record, find_crossing, find_peak, first_path_record, fit,
                        input_samples, magnitude, noise_taps, preshift, rescan_start, run_case,
-                       sat16, search, subtract, NoiseSource)
+                       sat16, saturated_after, saturated_lanes, search, subtract, NoiseSource)
 from make_cases import GAINS, TEMPLATE  # noqa: E402
 
 CASES_DIR = ROOT / "tests" / "cases"
 CASE_NAMES = sorted(path.stem for path in CASES_DIR.glob("*.hex"))
 ACCEPTED_NAMES = [name for name in CASE_NAMES if not name.startswith("refused")]
+ECO_FOLDERS = ("eco1", "eco2")
+CASE_PATHS = sorted(str(path.relative_to(CASES_DIR).with_suffix(""))
+                    for path in CASES_DIR.glob("**/*.hex"))
 
 
 @lru_cache(maxsize=None)
 def load_case(name):
     words = parse_words((CASES_DIR / f"{name}.hex").read_text())
-    return case_from_words(name, words), words
+    return case_from_words(Path(name).name, words), words
 
 
 @lru_cache(maxsize=None)
@@ -44,6 +48,11 @@ def pulse_window(length, start, phase, amplitude):
 
 def test_case_files_present():
     assert len(CASE_NAMES) >= 15
+
+    # Change order 1 has every base case and its own
+    eco1 = {path.stem for path in (CASES_DIR / "eco1").glob("*.hex")}
+    assert set(CASE_NAMES) < eco1
+    assert len(list((CASES_DIR / "eco2").glob("*.hex"))) >= 10
 
 
 # Arithmetic
@@ -120,6 +129,69 @@ def test_accumulation_saturates():
     cir, saturated = accumulate(signal, Settings(symbol_taps=8, symbol_count=65), 0, 0)
     assert cir[0] == (32500, -32500)
     assert not saturated
+
+
+def test_saturation_needs_65_symbols_of_full_scale():
+    signal = [(511, -512), (-512, 511), (0, 0), (5, 5)]
+    cir, saturated = accumulate(signal, Settings(symbol_taps=4, symbol_count=64), 0, 0)
+    assert cir[:2] == [(32704, -32768), (-32768, 32704)] and not saturated
+
+    events = []
+    cir, saturated = accumulate(signal, Settings(symbol_taps=4, symbol_count=65), 0, 0,
+                                events=events)
+    assert cir[:2] == [(32767, -32768), (-32768, 32767)] and saturated
+    assert events == [(64, 0, "I"), (64, 0, "Q"), (64, 1, "I"), (64, 1, "Q")]
+
+
+def test_first_symbol_never_saturates():
+    signal = [(511, -512)] * 8
+    _, saturated = accumulate(signal, Settings(symbol_taps=8, symbol_count=1), 0, 0)
+    assert not saturated
+
+
+def test_saturation_comes_back_into_range():
+    # Not sticky in the CIR: a tap that saturated can fall back
+    settings = Settings(symbol_taps=4, symbol_count=67)
+    signal = [(511, 0)] * 4
+    events = []
+    cir, saturated = accumulate(signal, settings, 0, 0, events=events)
+    assert cir[0] == (32767, 0) and saturated
+    assert [symbol for symbol, tap, _ in events if tap == 0] == [64, 65, 66]
+
+
+@pytest.mark.parametrize("tap, part", [(40, "I"), (41, "Q"), (46, "I"), (47, "Q")])
+def test_saturated_lanes_name_lane_and_part(tap, part):
+    settings = Settings(symbol_taps=80, symbol_count=66)
+    signal = [(3, -3)] * 80
+    signal[tap] = (511, 0) if part == "I" else (0, -512)
+    assert saturated_lanes(signal, settings, 0, 0) == {(tap % 4, part)}
+
+
+def test_saturated_flag_by_revision():
+    case, _ = load_case("saturate")
+    quiet, _ = load_case("sym496")
+    assert not run_case(case).sets_saturated
+    assert not run_case(case, "eco1").sets_saturated
+    saturating = run_case(case, "eco2")
+    clean = run_case(quiet, "eco2")
+    assert saturating.acc_saturated and saturating.sets_saturated
+    assert not clean.sets_saturated
+
+    # Sticky across arms, cleared only by a clear written before the next
+    flag = saturated_after(False, saturating)
+    assert flag
+    assert saturated_after(flag, clean)
+    assert not saturated_after(flag, clean, cleared=True)
+    assert saturated_after(flag, saturating, cleared=True)
+    assert not saturated_after(True, run_case(case, "eco1"))
+
+
+def test_refused_arm_keeps_saturated_flag():
+    case, _ = load_case("refused_512")
+    refused = run_case(case, "eco2")
+    assert not refused.accepted
+    assert saturated_after(True, refused)
+    assert not saturated_after(True, refused, cleared=True)
 
 
 # Threshold
@@ -360,6 +432,75 @@ def test_two_tap_crossing():
     assert find_crossing(taps, threshold, two_tap=True) is None
 
 
+@pytest.mark.parametrize("pair, where", [
+    ((20, 21), "one residual word"),
+    ((21, 22), "two words of one group"),
+    ((31, 32), "two groups"),
+    ((0, 1), "the first word"),
+    ((62, 63), "the last word"),
+])
+def test_two_tap_pair_positions(pair, where):
+    taps = [ZERO] * 64
+    for index in pair:
+        taps[index] = (0, -81)
+    assert find_crossing(taps, 80) == pair[0], where
+    assert find_crossing(taps, 80, two_tap=True) == pair[0], where
+
+
+@pytest.mark.parametrize("spike", [0, 5, 10, 15, 24, 62, 63])
+def test_two_tap_rejects_isolated_tap(spike):
+    taps = [ZERO] * 64
+    taps[spike] = (300, 0)
+    assert find_crossing(taps, 80) == spike
+    assert find_crossing(taps, 80, two_tap=True) is None
+
+
+def test_two_tap_partner_must_exceed_threshold():
+    taps = [ZERO] * 64
+    taps[30] = (300, 0)
+    taps[31] = (80, 0)
+    assert find_crossing(taps, 80, two_tap=True) is None
+    taps[31] = (80, 2)
+    assert find_crossing(taps, 80, two_tap=True) == 30
+
+
+def test_two_tap_last_tap_never_crosses(monkeypatch):
+    taps = [ZERO] * 63 + [(300, 0)]
+    assert find_crossing(taps, 80, two_tap=True) is None
+
+    # A read that let the store's tap 64 through would pair it
+    monkeypatch.setattr(cir_model, "read", lambda residual, index:
+                        residual[index] if index < len(residual) else (300, 0))
+    assert cir_model.find_crossing(taps, 80, two_tap=True) == 63
+
+
+def test_two_tap_peak_stays_inside_window():
+    taps = [ZERO] * 64
+    taps[61] = taps[62] = (100, 0)
+    taps[63] = (90, 0)
+    crossing = find_crossing(taps, 80, two_tap=True)
+    assert crossing == 61 and find_peak(taps, crossing) == 61
+
+
+@pytest.mark.parametrize("name", ACCEPTED_NAMES)
+def test_two_tap_first_path_never_earlier(name):
+    case, _ = load_case(name)
+    base = run_case(case).search
+    eco1 = run_case(case, "eco1").search
+    assert eco1.crossing is None or eco1.crossing >= base.crossing
+
+
+def test_outside_window_case_needs_zero_beyond_window(monkeypatch):
+    case, _ = load_case("eco1/pair_outside_window")
+    clean = run_case(case, "eco1").search
+    assert {i.crossing for i in clean.iterations} == {10, 60}
+    monkeypatch.setattr(cir_model, "read", lambda residual, index:
+                        residual[index] if 0 <= index < len(residual) else (300, 0))
+    leaky = run_case(case, "eco1").search
+    assert leaky.records != clean.records
+    assert any(i.crossing == 63 for i in leaky.iterations)
+
+
 @pytest.mark.parametrize("name", ACCEPTED_NAMES)
 @pytest.mark.parametrize("two_tap", [False, True])
 def test_group_rescan_equals_full_rescan(name, two_tap):
@@ -399,6 +540,16 @@ def test_two_tap_pair_across_restart_boundary(monkeypatch):
                         lambda crossing, start: max(0, min(crossing, start)) // 8)
     with pytest.raises(AssertionError, match="misses a crossing"):
         search(cir, settings, template, gains, two_tap=True, rescan="group")
+
+
+def test_early_pair_case_needs_the_earlier_start(monkeypatch):
+    case, _ = load_case("eco1/pair_rescan_early")
+    result = run_case(case, "eco1", rescan="group").search
+    assert [(i.crossing, i.scan_group) for i in result.iterations[:2]] == [(26, 0), (23, 2)]
+    monkeypatch.setattr(cir_model, "rescan_start",
+                        lambda crossing, start: max(0, min(crossing, start)) // 8)
+    with pytest.raises(AssertionError, match="misses a crossing"):
+        run_case(case, "eco1", rescan="group")
 
 
 def test_edge_case_sees_no_stale_taps(monkeypatch):
@@ -472,11 +623,24 @@ def test_truncation_fails_bias_check(rounding_case):
 
 # Case files
 
-@pytest.mark.parametrize("name", CASE_NAMES)
-def test_case_file_matches_model(name):
-    case, _ = load_case(name)
-    text = (CASES_DIR / f"{name}.hex").read_text()
-    assert format_words(case_words(case, run_case(case))) == text
+@pytest.mark.parametrize("path", CASE_PATHS)
+def test_case_file_matches_model(path):
+    case, words = load_case(path)
+    folder = Path(path).parent.name or "base"
+    revision = revision_from_words(words)
+    assert revision.name == folder
+    text = (CASES_DIR / f"{path}.hex").read_text()
+    assert format_words(case_words(case, run_case(case, revision))) == text
+
+
+def test_revision_word():
+    assert REVISION_CODES == {"base": 0, "eco1": 1, "eco2": 2}
+    case, words = load_case("eco2/saturate_held")
+    assert words[REVISION_WORD] == 2 and words[15] == 1
+    _, words = load_case("saturate")
+    assert REVISION_WORD not in words
+    with pytest.raises(ValueError):
+        revision_from_words({REVISION_WORD: 3})
 
 
 def test_case_files_are_current(tmp_path):
@@ -484,8 +648,8 @@ def test_case_files_are_current(tmp_path):
                                 "--out", str(tmp_path)], capture_output=True, text=True,
                                timeout=300)
     assert completed.returncode == 0, completed.stdout + completed.stderr
-    generated = sorted(path.name for path in tmp_path.glob("*.hex"))
-    committed = sorted(path.name for path in CASES_DIR.glob("*.hex"))
+    generated = sorted(str(path.relative_to(tmp_path)) for path in tmp_path.glob("**/*.hex"))
+    committed = sorted(str(path.relative_to(CASES_DIR)) for path in CASES_DIR.glob("**/*.hex"))
     assert generated == committed
     for name in generated:
         assert (tmp_path / name).read_text() == (CASES_DIR / name).read_text(), name
