@@ -230,16 +230,20 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINAL_GDS) constraints/$(DESIGN)_%.sdc $(VIEW_SCR
 	$(call view_session,sdc,slow,constraints/$(DESIGN)_$*.sdc)
 
 # Sign-off from a clean build folder
-# The whole flow runs to the views in its own folder, then the sign-off
-# command and the project's own checks run on it. Every step runs, and the
-# target fails at the end unless the verdict is SIGNOFF PASS and every check
-# passed.
+# The whole flow runs to the views in its own folder, then both ECOs on its
+# routed base and their views. The sign-off command and the project's own
+# checks then run on each revision. Every step runs, and the target fails at
+# the end unless every verdict is SIGNOFF PASS and every check passed. With
+# SIGNOFF_RELEASE=1 the command judges the release bars.
 SIGNOFF_BUILD_DIR ?= build/release
 SIGNOFF_THREADS ?= 8
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)-base
+SIGNOFF_OUT_DIR ?= build/signoff
 SIGNOFF_TIMEOUT ?= 14400
+SIGNOFF_RELEASE ?= 0
+SIGNOFF_REVISIONS = base $(ECO_REVISIONS)
 SIGNOFF_LOG_DIR = $(SIGNOFF_BUILD_DIR)/signoff_logs
 SIGNOFF_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SIGNOFF_BUILD_DIR) THREADS=$(SIGNOFF_THREADS)
+SIGNOFF_FLAGS = $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,)
 
 # Run one sign-off step, logged, and note its outcome
 define signoff_step
@@ -252,32 +256,48 @@ define signoff_step
 	echo "signoff: $(1): $$outcome after $$(( $$(date +%s) - start )) s"
 endef
 
+# Final layout folder of a revision
+revision_dir = $(if $(filter base,$(1)),$(SIGNOFF_BUILD_DIR),$(SIGNOFF_BUILD_DIR)/$(1))
+
+# Sign off one revision and run the project's checks on it
+define signoff_revision
+	$(call signoff_step,$(1): sign-off command,timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
+	  -D variant=$(1) -D build=$(SIGNOFF_BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_DIR)/$(DESIGN)-$(1),$(1)_signoff_command)
+	$(call signoff_step,$(1): sign-off verdict,tail -n 1 $(SIGNOFF_LOG_DIR)/$(1)_signoff_command.log | grep -E '^SIGNOFF PASS( |$$)',$(1)_signoff_verdict)
+	$(call signoff_step,$(1): floorplan and scan targets on the final layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
+	  STAGE_DB=$(call revision_dir,$(1))/final/final.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,$(1)_check_targets_final)
+	$(call signoff_step,$(1): scan shift through every chain,$(SIGNOFF_MAKE) scan-shift \
+	  NETSIM_NETLIST=$(call revision_dir,$(1))/final/final.v NETSIM_DIR=$(call revision_dir,$(1))/netsim,$(1)_scan_shift)
+	$(call signoff_step,$(1): four-state reset check,$(SIGNOFF_MAKE) xcheck \
+	  NETSIM_NETLIST=$(call revision_dir,$(1))/final/final.v NETSIM_DIR=$(call revision_dir,$(1))/netsim,$(1)_xcheck)
+
+endef
+
+# Prove one ECO netlist against its patched RTL
+define signoff_equiv
+	$(call signoff_step,$(1): equivalence of the ECO netlist and the patched RTL,$(SIGNOFF_MAKE) $(1)-equiv,$(1)_equiv)
+
+endef
+
 signoff:
 	rm -rf $(SIGNOFF_BUILD_DIR)
 	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@echo "signoff: flow to GDS and views in $(SIGNOFF_BUILD_DIR), $(SIGNOFF_THREADS) threads"
+	@echo "signoff: flow to GDS, ECOs and views in $(SIGNOFF_BUILD_DIR), $(SIGNOFF_THREADS) threads"
 	@start=$$(date +%s); \
-	$(SIGNOFF_MAKE) finish views > $(SIGNOFF_LOG_DIR)/flow.log 2>&1 \
+	$(SIGNOFF_MAKE) finish views $(ECO_REVISIONS) $(addsuffix -views,$(ECO_REVISIONS)) > $(SIGNOFF_LOG_DIR)/flow.log 2>&1 \
 	  || { tail -n 30 $(SIGNOFF_LOG_DIR)/flow.log; echo "signoff: FAIL, the flow stopped"; exit 1; }; \
 	echo "signoff: flow done in $$(( $$(date +%s) - start )) s"
-	$(call signoff_step,sign-off command,timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF_CONFIG) \
-	  -D build=$(SIGNOFF_BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT),signoff_command)
-	$(call signoff_step,sign-off verdict,tail -n 1 $(SIGNOFF_LOG_DIR)/signoff_command.log | grep -E '^SIGNOFF PASS( |$$)',signoff_verdict)
-	$(call signoff_step,floorplan and scan targets on the final layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
-	  STAGE_DB=$(SIGNOFF_BUILD_DIR)/final/final.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
-	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,check_targets_final)
-	$(call signoff_step,floorplan and scan targets on the placed layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
+	$(call signoff_step,base: floorplan and scan targets on the placed layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
 	  STAGE_DB=$(SIGNOFF_BUILD_DIR)/place/placed.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
-	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,check_targets_placed)
-	$(call signoff_step,scan shift through every chain,$(SIGNOFF_MAKE) scan-shift \
-	  NETSIM_NETLIST=$(SIGNOFF_BUILD_DIR)/final/final.v NETSIM_DIR=$(SIGNOFF_BUILD_DIR)/netsim,scan_shift)
-	$(call signoff_step,four-state reset check,$(SIGNOFF_MAKE) xcheck \
-	  NETSIM_NETLIST=$(SIGNOFF_BUILD_DIR)/final/final.v NETSIM_DIR=$(SIGNOFF_BUILD_DIR)/netsim,xcheck)
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,base_check_targets_placed)
+	$(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(revision)))
+	$(foreach revision,$(ECO_REVISIONS),$(call signoff_equiv,$(revision)))
 	@cat $(SIGNOFF_LOG_DIR)/summary.txt
 	@if grep -qv ': pass$$' $(SIGNOFF_LOG_DIR)/summary.txt; then \
-	  echo "signoff: FAIL, not signed off (logs in $(SIGNOFF_LOG_DIR), report in $(SIGNOFF_OUT))"; exit 1; \
+	  echo "signoff: FAIL, not signed off (logs in $(SIGNOFF_LOG_DIR), reports in $(SIGNOFF_OUT_DIR))"; exit 1; \
 	fi
-	@echo "signoff: PASS, the sign-off command and every project check passed"
+	@echo "signoff: PASS, the sign-off command and every project check passed on every revision"
 
 # Continuous integration: through placement, then the flow checks
 ci-flow: check-flow

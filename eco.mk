@@ -6,7 +6,7 @@
 ECO_REVISIONS := eco1 eco2
 ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json
 
-.PHONY: eco-sources ecos $(ECO_REVISIONS) $(addsuffix -sources,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS))
+.PHONY: eco-sources ecos $(ECO_REVISIONS) $(addsuffix -views,$(ECO_REVISIONS)) $(addsuffix -sources,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS))
 ecos: $(ECO_REVISIONS)
 eco-sources: $(addsuffix -sources,$(ECO_REVISIONS))
 
@@ -68,6 +68,11 @@ $(BUILD_DIR)/$(1)/final/final.gds: $(BUILD_DIR)/$(1)/final/final.odb
 	  $(VIEWER) flow/image.tcl,$(1)_image)
 
 $(1): $(BUILD_DIR)/$(1)/final/final.gds
+
+# Write the revision's hand-off views from its final layout
+$(1)-views: $(BUILD_DIR)/$(1)/final/final.gds
+	@$$(MAKE) --no-print-directory views BUILD_DIR=$(BUILD_DIR)/$(1) \
+	  -o $(BUILD_DIR)/$(1)/final/final.gds -o $(BUILD_DIR)/$(1)/final/final.odb -o $(BUILD_DIR)/$(1)/final/final.digest
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))

@@ -661,10 +661,10 @@ pair. Every other rule of the search stays as it is:
   the earliest on a tie, as in the base. Taps ``c`` and ``c + 1`` both
   cross, so the peak is always inside the window.
 * A rescan still starts at the group that holds tap
-  ``max(0, min(c, s) - 1)``. Taps before ``min(c, s)`` are unchanged, and
-  no pair that starts before ``c`` existed in the previous scan, so the
-  earliest pair that the subtraction can make starts at ``min(c, s) - 1``,
-  whose partner is the first tap that may have changed.
+  ``max(0, min(c, s) - 1)``. A pair that starts earlier has both taps
+  before ``min(c, s)``, which the subtraction did not change, and it did not
+  cross in the previous scan, since ``c`` was the earliest pair. The start
+  is conservative when ``c < s``.
 * When no pair crosses, the first-path record is sent with ``VALID`` clear
   and ``LAST`` set, and the search ends, as in the base.
 
@@ -678,8 +678,8 @@ In eco2, ``STATUS`` bit 11 is ``SATURATED``, a sticky flag. It is set when
 an addition of an accumulation saturates in I or in Q of any of the four
 lanes, and cleared by a write of 1 to bit 11 of ``STATUS``. A write of 0
 leaves it as it is. When a clear and a new saturation meet in one core
-cycle, the flag stays set, as for the other ``STATUS`` flags. The flag is
-cleared by ``core_rst_n`` only; an arm leaves it as it is, so it tells
+cycle, the flag stays set, as for the other ``STATUS`` flags. Of the resets,
+only ``core_rst_n`` clears it; an arm leaves it as it is, so it tells
 whether any accumulation since the last clear saturated. The first symbol
 of an accumulation is written, not added, and cannot set it. The flag is
 no source of ``irq``.
@@ -695,9 +695,12 @@ Each ECO is a script on the routed base database (``flow/eco1.tcl``,
 testbench changes of each revision are a patch in ``eco/``, which make
 applies to a copy of the frozen files, so that make still builds the base
 from ``rtl/`` and ``tb/`` as they are. The new logic of each change is
-written as a small module in ``eco/`` over signals that the base netlist
-keeps by name (register outputs and the crossing test's pins), and is
-synthesized on its own. The script then places those gates, on spare
+written as a small module in ``eco/`` (``eco1_cone.sv``, ``eco2_cone.sv``)
+and is synthesized on its own. Its inputs are register outputs, which the
+base netlist keeps by name, and nets that synthesis named freely: the eight
+outputs of the crossing test and the lanes' overflow nets. Those are found
+by their function, by simulating the base netlist on random register values
+(``flow/eco_nets.py``). The script then places those gates, on spare
 cells of the same kind where the group near the change has them, connects
 them, and routes only the nets that it touched.
 

@@ -102,9 +102,3 @@ reason = "response held in the core domain before the acknowledge rises, taken b
 scheme = "qualified"
 from = ["u_apb_bridge.hold_address", "u_apb_bridge.hold_write", "u_apb_bridge.hold_write_data"]
 reason = "request held in the APB domain before the request rises, sampled by the core only after the synchronized request"
-
-# Decks as at a release
-# Over 10,000 cells a release leaves out the kit's extra rules, which run on
-# one core each and take over half an hour here.
-[decks]
-extra_rules = false

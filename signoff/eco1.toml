@@ -25,3 +25,9 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# Decks as at a release
+# Over 10,000 cells a release leaves out the kit's extra rules, which run on
+# one core each and take over half an hour here.
+[decks]
+extra_rules = false
