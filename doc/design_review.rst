@@ -206,3 +206,90 @@ the same way, from the statement of work and the specification alone.
        use the channel (specification, section Floorplan).
      - Run record r05: congestion map at global route and the routed
        layout.
+
+Change orders
+-------------
+
+The specification's Revisions section and its ECO plan were reviewed by a
+reviewer who had no part in them, before the ECOs were built, against the
+statement of work, the specification, the RTL patches and the base layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The patches held only RTL. Under the two-tap rule the model changes
+       the records of 10 of the 19 accepted cases (``sym496``: 5 records
+       where the base expects 7), and the base bench reads STATUS bit 11 as
+       0 and clears with 0x700, so both revisions failed the unchanged bench.
+       No case covered pairs across a word or a group, the last window tap,
+       a rescan from one tap before its group, or the flag's set, clear,
+       reset and irq.
+     - high
+     - Each patch carries its bench and design description. eco1 reads
+       expectations made with the two-tap rule and adds directed cases;
+       eco2 checks bit 11 on every STATUS read against the sticky flag and
+       adds a saturation run (each lane in I and Q, write 0 and 1, clears
+       during saturation, reset, irq, arms, a saturated CIR read back, a
+       quiet workload).
+     - ``crossing`` (eco1) and ``saturation`` (eco2) runs; both benches fail
+       on the base RTL; sign-off bench, coverage and mutants on each
+       revision (run r09).
+   * - E2
+     - The four lane saturation registers are spare flops of the status
+       group, 1.0 to 1.8 mm from the lanes' adders. An estimate with the
+       wire connected straight gave -0.91 ns on lane 3, and -0.39 ns after
+       repeaters, before the OR and AND at the lane.
+     - medium
+     - Kept on the spares, so that the clock tree keeps its sinks, with the
+       OR and AND placed at each lane and repair buffering the long net on
+       the extracted routes with every base cell held.
+     - Run r09: setup +0.104 ns after repair in the flow, and the sign-off
+       ``slack`` check of eco2.
+   * - E3
+     - The ECO configurations had no ``[frozen]`` table or budgets, and
+       renaming the spare flops would read as removed and added clock sinks.
+     - medium
+     - ``[frozen]`` from the base layout keeps ports, pins, pin order,
+       outline, clock tree and placement, and goals bound cells added plus
+       resized (200) and moved (400). The spare flops keep their names; only
+       their output nets take the registers' names.
+     - Sign-off ``frozen`` and ``goals`` on each revision (run r09).
+   * - E4
+     - A plain ``repair_timing`` after the edit resized over 13,000 base
+       cells, and the legalizer after repair moved base cells.
+     - low
+     - Repair runs with every base cell held from change, and base cells
+       that repair's legalizing shifts go back to their places before only
+       the new cells are legalized.
+     - ``frozen`` figures of run r09 (0 resized, 0 moved).
+   * - E5
+     - The crossing test's outputs have no names in the base netlist; they
+       exist only as anonymous nets.
+     - low
+     - The ECO finds them, and the lanes' overflow nets, by simulating the
+       base netlist against the specification's function
+       (``flow/eco_nets.py``); the equivalence proof confirms the choice.
+     - ``make eco1-equiv`` and ``eco2-equiv`` (run r09).
+   * - E6
+     - The rescan argument named the first tap that may change wrongly when
+       ``c < s``, and the flag's reset text read as if a write could not
+       clear it.
+     - low
+     - Text corrected (specification, section Revisions).
+     - Model self-tests of the rescan under the two-tap rule.
+   * - E7
+     - All three revisions read the same ``ID``, so software cannot tell from
+       the block whether the two-tap rule or the flag is present.
+     - low
+     - Not changed: neither change order asks for it, and a new ID would
+       change constants in the read multiplexer outside the ECO's own
+       logic. The revision is told by the chip's own identification
+       (integration notes, section Revisions).
+     - None.

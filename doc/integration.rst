@@ -5,15 +5,51 @@ These notes are for you if you place ``cir_top`` in the transceiver. The
 ports and registers are in the interface document (Phalaborwa-CIR
 interface), and the figures quoted here come from the runs in ``runs/``.
 
+Revisions
+---------
+
+The block comes in three revisions with the same ports, pins, outline,
+macros, power grid and clock tree. eco1 and eco2 are each the base with one
+change order, built as an ECO on the routed base layout, so eco2 does not
+hold change order 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - What you see at the ports and registers
+     - Layout against the base
+   * - base
+     - The frozen RTL. ``STATUS`` bit 11 reads 0
+     - Run r08
+   * - eco1
+     - ``CROSSING_TAP`` and the search follow the two-tap rule; a CIR
+       whose only taps above the threshold stand alone reports no first path
+     - 64 cells added, none resized or moved, 171 nets routed again (run r09)
+   * - eco2
+     - ``STATUS`` bit 11 is ``SATURATED``, cleared by writing 1; no new
+       interrupt
+     - 38 cells added, none resized or moved, 116 nets routed again (run r09)
+
+All three read the same ``ID``. If your software must tell them apart, take
+the revision from the chip's own identification. The timing at the ports
+is the base's to within the figures of run r09, so the port budgets below
+hold for every revision.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/cir_top/views/``:
-the GDS, a LEF abstract, Liberty timing views at the slow, typical and fast
-corners, the final Verilog netlist, SPEF at the slow and fast corners, and
-the constraints of both modes. The Liberty views are written from the
-routed layout, one corner per session, from constraints without the input
-driving cells, so that the chip's own drivers are not counted twice.
+``make views`` writes the base's hand-off views into
+``build/cir_top/views/``, and ``make eco1-views`` and ``make eco2-views``
+those of each revision into ``build/cir_top/eco1/views/`` and
+``build/cir_top/eco2/views/``: the GDS, a LEF abstract, Liberty timing
+views at the slow, typical and fast corners, the final Verilog netlist,
+the SPEF, and the constraints of both modes. The Liberty views are written
+from the routed layout, one corner per session, from constraints without
+the input driving cells, so that the chip's own drivers are not counted
+twice. Take the views of the revision that the chip carries; the LEF
+abstracts of the three are the same at the pins. ``make eco1`` and ``make
+eco2`` leave each revision's database and GDS in its ``final/`` folder.
 
 Clocks and resets
 -----------------

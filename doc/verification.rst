@@ -81,6 +81,25 @@ within its bound (14 cycles at ``SUB_TAPS`` = 2), that no residual bank is
 read and written in one cycle, and that ``report_data`` is zero while
 ``report_valid`` is low.
 
+Revisions
+---------
+
+Each revision's patch replaces the bench's case folder and adds one run,
+so each bench has twelve runs. The eco1 bench reads
+``tests/cases/eco1/``, the base cases with expectations under the two-tap
+rule, and its ``crossing`` run plays the directed cases (isolated taps,
+pairs in a word, across a word and across a group, a pair that leaves the
+window, rescans that start one tap before their group, no pair). The eco2
+bench keeps the base cases and checks ``STATUS`` bit 11 on every read
+against the sticky flag; its ``saturation`` run saturates each lane in I
+and in Q, writes 0 and 1 to the flag, clears it while every core cycle
+saturates, resets the core, arms, reads back a saturated CIR and runs a
+workload that never saturates. Both benches fail on the base RTL, and the
+base bench passes unchanged on it. Coverage and mutants run on each
+revision's patched RTL. The equivalence of each ECO netlist and its
+patched RTL is proved in two steps by ``make eco1-equiv`` and
+``make eco2-equiv``.
+
 Sign-off and the project's own checks
 -------------------------------------
 
@@ -113,4 +132,10 @@ Known weaknesses
 The mutants that survive, and why no test at the ports can catch them,
 are listed in run record r04. Writing 1 to a ``STATUS`` flag in the cycle
 in which the hardware sets it, and the wrap of ``DROP_COUNT`` at 65,536,
-are specified but not tested.
+are specified but not tested. In eco2 a clear that met a saturation and
+lost would be set again one cycle later, which no read at the ports can
+tell apart, so that rule rests on the RTL and the equivalence proof. No
+mutant of the default draw falls in the new logic of either revision; the
+directed runs were seen to fail on hand-made faults of it (a partner
+across a group stuck, a rescan start without its step back, a flag that
+is not sticky, ignores Q or one lane, raises ``irq`` or is not reset).

@@ -89,6 +89,28 @@ run has a record beside this table.
      - 59,042 flat, 60,005 by unit
      -
      -
+   * - r08
+     - 28c4629 (clean checkout)
+     - GDS, SIGNOFF PASS (base), extra DRC rules clean
+     - +0.184 (sign-off)
+     - 0
+     - +0.272 / +0.126 (sign-off)
+     - 0
+     - 0
+     - 72,477 placed
+     - 46.05%
+     - 2,276 x 1,138
+   * - r09
+     - 5a3e3b3 and later
+     - ECOs eco1 and eco2 on r08's layout
+     - +0.105 / +0.104 (flow)
+     - 0
+     - +0.181 / +0.107, +0.180 / +0.106 (flow)
+     - 0
+     - 0
+     - +64 / +38 cells
+     - 
+     - 2,276 x 1,138
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout.
