@@ -101,3 +101,71 @@ adder's positive and negative overflow nets, lane 1 in I as the OR of two
 nets with one taken inverted, and lanes 0, 2 and 3 in Q as a single net
 taken inverted.
 
+Project checks on each ECO netlist
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - eco1
+     - eco2
+   * - Target check of the final layout against the base floorplan
+       (macros, pins, grid, layers, chains)
+     - all checks passed
+     - all checks passed
+   * - Scan shift through every chain (``make scan-shift``)
+     - 16 chains pass
+     - 16 chains pass
+   * - Four-state reset check (``make xcheck``)
+     - no control output unknown
+     - no control output unknown
+   * - Hand-off views (``make eco1-views``)
+     - 9 views written
+     - not run in this record
+
+Sign-off
+--------
+
+A full run of the sign-off command on each revision (``signoff run
+signoff/cir_top.toml -D variant=ecoN --record -j 6``), on the build of the
+same files, 30 to 31 minutes each, gave::
+
+    SIGNOFF PASS cir_top-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cir_top-eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base (r08)
+     - eco1
+     - eco2
+   * - Setup slack, worst over modes and corners (ns)
+     - +0.184
+     - +0.183
+     - +0.181
+   * - Hold slack (ns)
+     - +0.126
+     - +0.126
+     - +0.126
+   * - Power, typical corner, workload (mW)
+     - 34.132
+     - 34.144
+     - 34.144
+   * - Report cycles, ``workload``
+     - 468
+     - 464
+     - 468
+   * - Synthesized cells of the revision's RTL
+     - 59,034
+     - 59,023
+     - 59,324
+   * - Timed endpoints
+     - 29,836
+     - 29,836
+     - 29,851
+
+The run recorded each revision's figures in ``runs/signoff.csv``. The
+eco1 report takes 464 cycles because its workload finds its first path by
+the two-tap rule.
