@@ -231,7 +231,8 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(FINAL_GDS) constraints/$(DESIGN)_%.sdc $(VIEW_SCR
 
 # Sign-off from a clean build folder
 # The whole flow runs to the views in its own folder, then both ECOs on its
-# routed base and their views. The sign-off command and the project's own
+# routed base and their views, and the synthesis of each revision's patched
+# RTL, which its sign-off compares with the ECO netlist. The sign-off command and the project's own
 # checks then run on each revision. Every step runs, and the target fails at
 # the end unless every verdict is SIGNOFF PASS and every check passed. With
 # SIGNOFF_RELEASE=1 the command judges the release bars.
@@ -285,7 +286,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@echo "signoff: flow to GDS, ECOs and views in $(SIGNOFF_BUILD_DIR), $(SIGNOFF_THREADS) threads"
 	@start=$$(date +%s); \
-	$(SIGNOFF_MAKE) finish views $(ECO_REVISIONS) $(addsuffix -views,$(ECO_REVISIONS)) > $(SIGNOFF_LOG_DIR)/flow.log 2>&1 \
+	$(SIGNOFF_MAKE) finish views $(ECO_REVISIONS) $(addsuffix -views,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS)) > $(SIGNOFF_LOG_DIR)/flow.log 2>&1 \
 	  || { tail -n 30 $(SIGNOFF_LOG_DIR)/flow.log; echo "signoff: FAIL, the flow stopped"; exit 1; }; \
 	echo "signoff: flow done in $$(( $$(date +%s) - start )) s"
 	$(call signoff_step,base: floorplan and scan targets on the placed layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
