@@ -132,7 +132,13 @@ Known weaknesses
 The mutants that survive, and why no test at the ports can catch them,
 are listed in run record r04. Writing 1 to a ``STATUS`` flag in the cycle
 in which the hardware sets it, and the wrap of ``DROP_COUNT`` at 65,536,
-are specified but not tested. In eco2 a clear that met a saturation and
+are specified but not tested. The sign-off command's own proof of the
+final netlist against the RTL (its ``rtl`` check) is not complete: it
+rests on 20,000 random cycles for 559 of its 19,878 compare points, the
+noise-floor threshold's division. Those points are proved in two other
+steps: ``make equiv`` proves the synthesized netlist against the RTL,
+and the sign-off's ``equiv`` check proves the final netlist against the
+synthesized one. In eco2 a clear that met a saturation and
 lost would be set again one cycle later, which no read at the ports can
 tell apart, so that rule rests on the RTL and the equivalence proof. No
 mutant of the default draw falls in the new logic of either revision; the
