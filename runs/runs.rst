@@ -111,6 +111,18 @@ run has a record beside this table.
      - +64 / +38 cells
      - 
      - 2,276 x 1,138
+   * - r10
+     - 05ad6bf (clean checkout)
+     - release 1.0: GDS, both ECOs, SIGNOFF PASS with the release bars
+       (base, eco1, eco2)
+     - +0.184 / +0.183 / +0.181 (sign-off)
+     - 0
+     - +0.272 / +0.126, +0.273 / +0.126, +0.272 / +0.126 (sign-off)
+     - 0
+     - 0
+     - 72,469 / 72,533 / 72,507 placed
+     - 46.05%
+     - 2,276 x 1,138
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout.
