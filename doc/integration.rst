@@ -21,20 +21,61 @@ hold change order 1.
      - Layout against the base
    * - base
      - The frozen RTL. ``STATUS`` bit 11 reads 0
-     - Run r08
+     - The base layout (runs r08 and r10)
    * - eco1
      - ``CROSSING_TAP`` and the search follow the two-tap rule; a CIR
        whose only taps above the threshold stand alone reports no first path
-     - 64 cells added, none resized or moved, 171 nets routed again (run r09)
+     - 64 cells added, none resized or moved, 171 nets routed again (run r10)
    * - eco2
      - ``STATUS`` bit 11 is ``SATURATED``, cleared by writing 1; no new
        interrupt
-     - 38 cells added, none resized or moved, 116 nets routed again (run r09)
+     - 38 cells added, none resized or moved, 116 nets routed again (run r10)
 
 All three read the same ``ID``. If your software must tell them apart, take
 the revision from the chip's own identification. The timing at the ports
-is the base's to within the figures of run r09, so the port budgets below
+is the base's to within the figures of run r10, so the port budgets below
 hold for every revision.
+
+Each revision gave ``SIGNOFF PASS`` with the release bars in run r10 (a
+clean checkout of commit 05ad6bf). Its figures, from the sign-off's report
+of that run (slack in ns, worst over both modes; power at the typical
+corner on the bench's workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base
+     - eco1
+     - eco2
+   * - Setup slack, slow corner
+     - +0.184
+     - +0.183
+     - +0.181
+   * - Hold slack, fast corner
+     - +0.126
+     - +0.126
+     - +0.126
+   * - Power (mW)
+     - 34.132
+     - 34.144
+     - 34.144
+   * - Static IR drop, worst rail
+     - 0.34%
+     - 0.34%
+     - 0.34%
+   * - Placed cells
+     - 72,469
+     - 72,533
+     - 72,507
+   * - Report cycles of the bench's workload
+     - 468
+     - 464
+     - 468
+
+eco1's workload reports in 464 cycles because its first path is found by
+the two-tap rule. The die, core, macros, pins and power grid are the same
+in all three.
 
 Views
 -----

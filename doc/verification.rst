@@ -134,11 +134,13 @@ are listed in run record r04. Writing 1 to a ``STATUS`` flag in the cycle
 in which the hardware sets it, and the wrap of ``DROP_COUNT`` at 65,536,
 are specified but not tested. The sign-off command's own proof of the
 final netlist against the RTL (its ``rtl`` check) is not complete: it
-rests on 20,000 random cycles for 559 of its 19,878 compare points, the
-noise-floor threshold's division. Those points are proved in two other
+rests on 20,000 random cycles for part of its compare points, all in the
+noise-floor threshold's division: 559 of 19,878 on the base, 689 of
+19,946 on eco1 and 688 of 19,961 on eco2 (run r10). Those points are proved in two other
 steps: ``make equiv`` proves the synthesized netlist against the RTL,
 and the sign-off's ``equiv`` check proves the final netlist against the
-synthesized one. In eco2 a clear that met a saturation and
+synthesized one; for each ECO revision, ``make ecoN-equiv`` proves the
+same chain on its patched RTL. In eco2 a clear that met a saturation and
 lost would be set again one cycle later, which no read at the ports can
 tell apart, so that rule rests on the RTL and the equivalence proof. No
 mutant of the default draw falls in the new logic of either revision; the
