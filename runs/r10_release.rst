@@ -218,6 +218,6 @@ Extra DRC rules. The kit's extra rules ran on the GDS of each ECO
 revision by the sign-off command's ``drc`` check alone (``signoff run
 signoff/cir_top.toml -D variant=extra_rules -D build=BUILD/ecoN --only
 drc``, each in its own output folder, 2 threads), on the build of the
-first attempt, whose ECO layouts equal this run's (same final database
-digests). They had not finished after 110 minutes when this record was
+first attempt, whose ECO layouts equal this run's (the same final DEF,
+line for line). They had not finished after 110 minutes when this record was
 written; the base's ran clean in run r08.
