@@ -208,7 +208,8 @@ Checks beside the sign-off
 Stricter antenna deck. The kit's antenna deck credits a diode to a net
 that only a higher metal joins to it. A copy of the deck without that
 credit (a diode of over 0.16 um2 counts only where the layers up to the
-one being judged already join it to the gate) ran on the GDS of each revision, one KLayout process each
+one being judged already join it to the gate) ran on the GDS of each
+revision, one KLayout process each
 outside the sign-off: 18 minutes on the base, 23 on each ECO. It wrote no
 marker on any of the three. This deck was not seen to fail on a bad input
 in this run, so it stands as a probe beside the sign-off's ``antenna``
@@ -217,7 +218,17 @@ check, not as a check of its own.
 Extra DRC rules. The kit's extra rules ran on the GDS of each ECO
 revision by the sign-off command's ``drc`` check alone (``signoff run
 signoff/cir_top.toml -D variant=extra_rules -D build=BUILD/ecoN --only
-drc``, each in its own output folder, 2 threads), on the build of the
-first attempt, whose ECO layouts equal this run's (the same final DEF,
-line for line). They had not finished after 110 minutes when this record was
-written; the base's ran clean in run r08.
+drc -j 6``, each in its own output folder), on the build of the first
+attempt, whose ECO layouts equal this run's (the same final DEF, line for
+line). A first try at 2 threads ran the whole extra deck in one process
+and was stopped after 170 minutes; at 6 threads the command splits it in
+six. Both passed with no marker::
+
+    eco1: PASS  drc          3 of 3 items passed, 4577 s
+    eco2: PASS  drc          3 of 3 items passed, 4628 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The verdict of these runs is ``SIGNOFF PARTIAL``, since ``--only`` leaves
+every other check out; they add to the revisions' full sign-offs above
+and stand for nothing else. The base's extra rules ran clean in run r08.

@@ -81,7 +81,7 @@ with the same limits; the rest of the sign-off's figures are in
 | Hold, fast corner | 50 ps uncertainty | +0.126 ns | +0.126 ns | r10, sign-off `slack` |
 | Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r10, `make scan-shift`, `make xcheck` |
 | Static IR drop | 3% per rail | 0.34% | 0.34% | r10, sign-off `ir` |
-| DRC, LVS | clean | clean (main decks) | clean (main decks) | r10, sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean (main decks and the kit's extra rules) | clean (main decks and the kit's extra rules) | r10, sign-off `drc`, `lvs`, extra rules |
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, release | `SIGNOFF PASS`, release | r10 |
 
 Open items
