@@ -605,6 +605,147 @@ counts the macros too, and reads about 64% for the same layout.
   accumulator rows, and the bus runs over the accumulator strip on
   Metal5. Its port buffers sit with its two stages in the north gap.
 
+Spare cells
+-----------
+
+From release 1.1 the base carries spare cells over the whole core, so that
+a fix found after the base masks are made can go in on the metal masks
+alone. The spares are placed with the design after global placement, in
+clusters at fixed sites, and then legalized with it. A gate's inputs are
+tied low, its output is left open, and repair never uses or sizes it. Each
+spare flop has its data tied low, its reset tied high, its clock on the
+clock of its cluster and its scan input in a chain. The clock tree gives
+it a leaf like any other sink, and the chains of a clock stay within one
+flop of each other in length.
+
+Sites
+~~~~~
+
+Every standard cell must lie within 200 um (Manhattan) of the middle of a
+cluster, which is the reach at which a spare still costs less wire delay
+than a new cell would cost area. The sites form a grid of 14 columns at a
+pitch of 159.7 um (the core width divided by 14) and eight rows that follow
+the strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Height (um)
+     - Where
+     - Columns
+   * - 0
+     - 101.3
+     - Outer part of the south gap, 90 um from the core edge
+     - 5 to 8
+   * - 1
+     - 143.7
+     - Middle line of the residual channels
+     - 0 to 4, 9 to 13
+   * - 2 to 4
+     - 319.0, 519.0, 719.0
+     - Middle band, 200 um apart about its middle line
+     - All
+   * - 5, 6
+     - 944.1
+     - Middle line of the accumulator channels, on across the north gap
+     - All but those over a macro
+   * - 7
+     - 1,036.4
+     - Outer part of the north gap, 90 um from the core edge
+     - 4 to 9
+
+A column is left out of a row where it falls on a macro or its halo, which
+gives 76 grid clusters. With the columns 160 um apart, a cell between two
+rows is at most half a pitch (80 um) away across and half the row spacing
+up or down: 100 um in the middle band, and up to 120 um where the middle
+band meets a channel row. The corners of the gaps are the farthest
+points, at about 190 um from a site. The farthest cell of the layout is
+measured on each revision (``make check-spares``).
+
+Mix
+~~~
+
+A grid cluster holds 18 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Number
+     - Use in a metal fix
+   * - NAND2, NOR2
+     - 2, 1
+     - Any small function
+   * - Inverters, drive 1 and 4
+     - 1, 1
+     - Polarity, and a strong driver for a long wire
+   * - Buffers, drive 1 and 4
+     - 1, 1
+     - Splitting a load, or a repeater on a rerouted net
+   * - AOI21, OAI21, AOI22
+     - 1 each
+     - And-or terms of next-state logic in one cell
+   * - MUX2, XOR2, NAND3
+     - 1 each
+     - A select, a comparison bit, a three-input term
+   * - Delay cell (``sg13g2_dlygate4sd3_1``)
+     - 1
+     - Hold repair on a path that a fix shortened
+   * - Tie-low, tie-high
+     - 1 each
+     - The gates' inputs and the flops' resets, and constants of a fix
+   * - Scan flops (``sg13g2_sdfrbpq_1``)
+     - 2
+     - A new register, on a leaf of its clock and in a chain
+
+These are the cells that a metal fix of next-state or decode logic is
+mapped onto; a fix maps its logic onto them alone. Both flops of a grid
+cluster are on ``core_clk``, except in the gaps: in the north gap, beside
+the ingest FIFO and the pass-through, one of each cluster's two flops is on
+``corr_clk``, and in the south gap, beside the APB bridge and the registers,
+one is on ``apb_pclk``. A new register of any clock domain therefore finds
+a spare flop of its own clock without a crossing.
+
+Clusters of the pending changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where a change is pending, a cluster at the middle of the cells that it
+edits is sized from the change's logic as mapped onto the spare masters
+alone, plus half again as reserve, plus buffers, inverters and delay cells
+for its timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Mapped logic
+     - Cells of the cluster
+   * - ``crossing_test`` (change order 1)
+     - 74 gates: 28 inverters, 12 NAND2, 12 NOR2, 9 OAI21, 7 AOI21,
+       5 AOI22, 1 NAND3
+     - 113 mapped gates plus 4 buffers of each drive, 2 strong inverters,
+       6 delay cells, 2 MUX2, 2 XOR2, 10 tie cells and 2 ``core_clk``
+       flops (145)
+   * - ``status_register`` (change order 2)
+     - 39 gates: 18 NOR2, 9 inverters, 5 NAND3, 4 AOI21, 2 NAND2, 1 OAI21,
+       and five flops
+     - 58 mapped gates plus 2 buffers of each drive, 1 strong inverter,
+       4 delay cells, 1 MUX2, 1 XOR2, 1 AOI22, 6 tie cells and 8
+       ``core_clk`` flops (86)
+
+Each tie-low cell serves at most 16 gates, so that no tie net runs far.
+
+Totals
+~~~~~~
+
+The plan adds 1,599 cells (76 grid clusters of 18, and 145 and 86 in the
+two change clusters), about 2.2% of the cells of the placed base. Their
+area and their effect on utilization and timing are measured on the
+layout and given in the run record of release 1.1. The spares are placed
+before timing repair and the clock tree, so their cost shows as the
+legalization of the cells around each cluster and as 162 more clock sinks.
+
 RTL freeze
 ----------
 
@@ -700,9 +841,23 @@ and is synthesized on its own. Its inputs are register outputs, which the
 base netlist keeps by name, and nets that synthesis named freely: the eight
 outputs of the crossing test and the lanes' overflow nets. Those are found
 by their function, by simulating the base netlist on random register values
-(``flow/eco_nets.py``). The script then places those gates, on spare
-cells of the same kind where the group near the change has them, connects
-them, and routes only the nets that it touched.
+(``flow/eco_nets.py``). The script then places those gates, connects
+them, and routes only the nets that it touched. The two changes are made
+in different ways, since they go on different masks:
+
+* Change order 1 waits for field trials and can come after the base masks
+  are made, so it is a metal-only change. Its logic is synthesized onto
+  the spare masters alone, and each gate goes on an unused spare of its
+  master, in the ``crossing_test`` cluster or else the nearest grid cluster.
+  No cell is added, removed, resized or moved, fill included. Timing is
+  repaired only with spare buffers, inverters and delay cells and by
+  rewiring. The touched nets are routed on Metal2 to Metal4 while every
+  other wire is held as it is, so Via4, Metal5 and the grid's TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 do not change.
+* Change order 2 belongs to the next stepping, whose masks are all new, so
+  it may add and legalize cells on all layers. Its new flops are spare
+  flops of the ``status_register`` cluster, already on ``core_clk`` leaves and
+  in their chains.
 
 In the base netlist, synthesis removed the lanes' saturation registers,
 since nothing read them. Change order 2 therefore brings them back, one
@@ -726,7 +881,8 @@ them.
      - New flag register and four lane saturation registers; bit 11 of the
        APB response register takes the flag on a ``STATUS`` read
    * - New logic
-     - Eight AND gates and one 16-bit comparison with the 20-bit threshold
+     - Eight AND gates and one 16-bit comparison with the 20-bit threshold,
+       74 spare gates once mapped
      - Each lane's saturation (an OR of four adder nets and the stage-2
        valid), the flag's set and clear, and the read term
    * - Spare cells near
@@ -739,16 +895,17 @@ them.
        already on ``core_clk`` leaves and in their chains; their reset pins
        move from the tie cell to the core reset
    * - Budget
+     - No cell added, resized, removed or moved
      - At most 200 cells added or resized and 400 moved
-     - The same
+   * - Masks
+     - Metal and via masks from Via1 to Metal4 only
+     - All
 
-The spare groups hold, each, 40 gates (NAND2, NOR2, inverters, AOI21,
-OAI21, AOI22, MUX2, XOR2, NAND3), 8 scan flops on ``core_clk`` leaves and
-in the chains, and their tie cells. Macros, pins, the clock tree and the
-grid are not touched. Cells of the base stay where they are; only new
-cells are legalized, into free sites near the change. Timing is repaired
-after the edit where a new path needs it, and each repair counts against
-the budget.
+Macros, pins, the clock tree and the grid are not touched by either
+change. In eco2, cells of the base stay where they are and only new cells
+are legalized, into free sites near the change; timing is repaired after
+the edit where a new path needs it, and each repair counts against the
+budget.
 
 The new paths of eco1 run from the edge scan's magnitude registers and
 the threshold register through one comparison and one AND gate into the
