@@ -66,7 +66,7 @@ export SLOW_LIB_FILES := $(SLOW_LIBS)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/congestion.py
 FINISH_SCRIPTS := flow/finish.tcl flow/gds.py
@@ -311,6 +311,7 @@ clean:
 
 # Continuous integration and sign-off targets
 include ci.mk
+include spares.mk
 include tools/netsim.mk
 include eco.mk
 include tools/eco_equiv.mk

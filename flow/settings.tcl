@@ -122,28 +122,77 @@ set scan_map {
 set synchronizer_patterns {*u_sync* *reset_sync*}
 
 # Spare cells for late changes
-# The status flags mark the status register, since the template and gain
-# registers of the same module lie in the middle band.
-set spare_groups {
-  crossing_test *u_crossing_test*
-  status_register *u_registers.*_flag*
+# Clusters sit on 14 columns across the core (159.7 um apart) and on rows
+# that follow the strips, so that every standard cell lies within 200 um of
+# one. The middle band takes three rows 200 um apart, each gap one row 90 um
+# from the core edge, and each channel one on its middle line. A cluster
+# holds the gates of a small metal fix, a delay cell for hold and two scan
+# flops. In the gaps one flop is of the clock of the logic there, corr_clk
+# north and apb_pclk south.
+set spare_columns 14
+set spare_band_rows 3
+set spare_band_row_pitch 200.0
+set spare_edge_row_offset 90.0
+set spare_reach_limit 200.0
+set spare_mix {
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 1
+  sg13g2_inv_1 1
+  sg13g2_inv_4 1
+  sg13g2_buf_1 1
+  sg13g2_buf_4 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_nand3_1 1
+  sg13g2_dlygate4sd3_1 1
 }
-set spare_gates {
-  sg13g2_nand2_1 8
-  sg13g2_nor2_1 8
-  sg13g2_inv_2 6
-  sg13g2_a21oi_1 4
-  sg13g2_o21ai_1 4
-  sg13g2_a22oi_1 2
-  sg13g2_mux2_1 4
-  sg13g2_xor2_1 2
-  sg13g2_nand3_1 2
-}
+set spare_gates_per_tie 16
 set spare_flop sg13g2_sdfrbpq_1
-set spare_flop_count 8
 set spare_clock core_clk
 set tie_low_cell {sg13g2_tielo L_LO}
 set tie_high_cell {sg13g2_tiehi L_HI}
+
+# Clusters of the pending changes
+# Each holds its change's logic as mapped onto the spare masters alone, half
+# again as reserve, and buffers, inverters and delay cells for its timing.
+# Change order 1 maps to 74 gates and change order 2 to 39 gates and five
+# flops. The status flags mark the status register, since the template and
+# gain registers of the same module lie in the middle band.
+set spare_targets {
+  crossing_test *u_crossing_test* {
+    sg13g2_inv_1 42
+    sg13g2_nand2_1 18
+    sg13g2_nor2_1 18
+    sg13g2_o21ai_1 14
+    sg13g2_a21oi_1 11
+    sg13g2_a22oi_1 8
+    sg13g2_nand3_1 2
+    sg13g2_buf_1 4
+    sg13g2_buf_4 4
+    sg13g2_inv_4 2
+    sg13g2_dlygate4sd3_1 6
+    sg13g2_mux2_1 2
+    sg13g2_xor2_1 2
+  } {core_clk 2}
+  status_register *u_registers.*_flag* {
+    sg13g2_nor2_1 27
+    sg13g2_inv_1 14
+    sg13g2_nand3_1 8
+    sg13g2_a21oi_1 6
+    sg13g2_nand2_1 3
+    sg13g2_o21ai_1 2
+    sg13g2_buf_1 2
+    sg13g2_buf_4 2
+    sg13g2_inv_4 1
+    sg13g2_dlygate4sd3_1 4
+    sg13g2_mux2_1 1
+    sg13g2_xor2_1 1
+    sg13g2_a22oi_1 1
+  } {core_clk 8}
+}
 
 # Ports under case analysis in the functional mode
 set case_ports {scan_en test_mode}
