@@ -33,7 +33,8 @@ define spares_broken_run
 	echo "check-spares-selftest: $(1).odb failed with "$$(grep -Ef $(SPARES_SELFTEST_DIR)/$(1).expect $(SPARES_SELFTEST_DIR)/$(1).log | head -n 1 | sed "s/^ *//")" (exit $$status)"
 endef
 
-# Require the spare check to fail on a removed cluster and on a flop moved to another clock
+# Require the spare check to fail on a removed cluster, on a flop moved to
+# another clock and on the north corr_clk spare flops moved to core_clk
 check-spares-selftest: $(SPARES_DB) $(SPARES_SCRIPTS) flow/spares_selftest.tcl
 	@rm -rf $(SPARES_SELFTEST_DIR)
 	@mkdir -p $(SPARES_SELFTEST_DIR)
@@ -47,4 +48,5 @@ check-spares-selftest: $(SPARES_DB) $(SPARES_SCRIPTS) flow/spares_selftest.tcl
 	  echo "check-spares-selftest: the reach check passed on missing_cluster.odb"; \
 	fi
 	$(call spares_broken_run,wrong_clock)
-	@echo "check-spares-selftest: pass, the check failed on both broken layouts"
+	$(call spares_broken_run,north_clock)
+	@echo "check-spares-selftest: pass, the check failed on all three broken layouts"

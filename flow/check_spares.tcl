@@ -10,7 +10,7 @@ proc give_up {reason} {
   exit 1
 }
 foreach name {spare_mix spare_targets spare_flop spare_gates_per_tie spare_reach_limit tie_low_cell tie_high_cell
-              scan_enable_port scan_in_port scan_out_port antenna_diode} {
+              scan_enable_port scan_in_port scan_out_port antenna_diode scan_chains synchronizer_patterns} {
   if {![info exists $name] || [llength [set $name]] == 0} {
     give_up "the flow settings give no $name"
   }
@@ -59,6 +59,7 @@ proc microns {value} {
 set buffer_masters {}
 set inverter_masters {}
 set clock_gate_masters {}
+set flop_masters {}
 set scan_flop_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -70,8 +71,11 @@ foreach lib [[ord::get_db] getLibs] {
       lappend inverter_masters $name
     } elseif {"GCLK" in $pins} {
       lappend clock_gate_masters $name
-    } elseif {"CLK" in $pins && "SCD" in $pins} {
-      lappend scan_flop_masters $name
+    } elseif {"CLK" in $pins} {
+      dict set flop_masters $name 1
+      if {"SCD" in $pins} {
+        lappend scan_flop_masters $name
+      }
     }
   }
 }
@@ -161,18 +165,27 @@ proc net_sinks {net pin_name} {
 
 # Give the clock port of a clock pin, through buffers, inverters and gates
 proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    lassign [net_source $net] kind object
-    if {$kind eq "port"} {
-      return $object
-    }
-    if {$kind ne "inst" || [[$object getMaster] getName] ni $::clock_gate_masters} {
-      return ""
-    }
-    set net [[$object findITerm CLK] getNet]
+  return [net_clock_port [$iterm getNet]]
+}
+
+# Give the clock port of a net, looking each net up once
+# Before the clock tree one net feeds thousands of flops, and tracing it
+# again for each of them is far too slow.
+proc net_clock_port {net} {
+  if {$net eq "NULL"} {
+    return ""
   }
-  return ""
+  if {[info exists ::clock_port_of($net)]} {
+    return $::clock_port_of($net)
+  }
+  set ::clock_port_of($net) ""
+  lassign [net_source $net] kind object
+  if {$kind eq "port"} {
+    set ::clock_port_of($net) $object
+  } elseif {$kind eq "inst" && [[$object getMaster] getName] in $::clock_gate_masters} {
+    set ::clock_port_of($net) [net_clock_port [[$object findITerm CLK] getNet]]
+  }
+  return $::clock_port_of($net)
 }
 
 # Count the loads on a net, ports included
@@ -312,7 +325,8 @@ outcome "cells of each cluster by name and master" $problems
 # Check the spare gates
 # A gate is used once any input is on a net that no tie-low cell drives; a
 # used gate drives logic and its other inputs may stay tied. An unused gate
-# has every input tied low and an output that drives nothing.
+# has every input tied low and an output that drives nothing. The antenna
+# diode has no output, so it is used as soon as its pin leaves the tie.
 set used {}
 set problems {}
 dict for {name inst} $found {
@@ -322,10 +336,12 @@ dict for {name inst} $found {
   }
   set function_inputs 0
   set open_inputs {}
+  set outputs 0
   set loads 0
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {[$iterm isOutputSignal]} {
+      incr outputs
       incr loads [load_count [$iterm getNet]]
     } elseif {[$iterm isInputSignal]} {
       if {[$iterm getNet] eq "NULL"} {
@@ -339,7 +355,7 @@ dict for {name inst} $found {
   if {[llength $open_inputs] > 0} {
     lappend problems "$name has input [join $open_inputs {, }] on no net"
   }
-  if {$function_inputs > 0 && $loads > 0} {
+  if {$function_inputs > 0 && ($loads > 0 || $outputs == 0)} {
     dict set used $name $inst
   } elseif {$function_inputs > 0} {
     lappend problems "$name has input $function_pin on [[[$inst findITerm $function_pin] getNet] getName] from [source_name [net_source [[$inst findITerm $function_pin] getNet]]] and drives nothing"
@@ -471,23 +487,29 @@ dict for {cluster centre} $centres {
 outcome "grid clusters within $site_limit um of their sites" $problems
 
 # Measure the reach of the clusters over the standard cells
-# A cell is skipped as soon as one cluster lies nearer than the farthest
-# distance found so far, which keeps the loop to a few million steps.
-proc farthest_cell {cells centres} {
+# A cell is skipped as soon as one cluster lies nearer than both the farthest
+# distance found so far and the limit, which keeps the loop to a few million
+# steps. Cells over the limit are given back with their exact distance.
+proc farthest_cell {cells centres {limit 1e30}} {
   set farthest -1.0
   set farthest_cell ""
   set farthest_cluster ""
+  set over {}
   foreach {name x y} $cells {
     set nearest 1e30
+    set enough [expr {min($farthest, $limit)}]
     foreach {cluster cluster_x cluster_y} $centres {
       set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
       if {$distance < $nearest} {
         set nearest $distance
         set nearest_cluster $cluster
-        if {$nearest <= $farthest} {
+        if {$nearest <= $enough} {
           break
         }
       }
+    }
+    if {$nearest > $limit} {
+      lappend over $name $nearest $nearest_cluster
     }
     if {$nearest > $farthest} {
       set farthest $nearest
@@ -495,7 +517,7 @@ proc farthest_cell {cells centres} {
       set farthest_cluster $nearest_cluster
     }
   }
-  return [list $farthest $farthest_cell $farthest_cluster]
+  return [list $farthest $farthest_cell $farthest_cluster $over]
 }
 set cell_list {}
 set cell_count 0
@@ -550,6 +572,80 @@ if {$farthest_distance > $spare_reach_limit} {
 }
 outcome "every standard cell within $spare_reach_limit um of a cluster" $problems
 
+# Sort the flops by the clock port they are on
+# Spare flops count on the clock that they are on in the layout, whatever
+# their plan says. Synchronizer stages are counted apart and not measured.
+set reach_clocks [dict keys $scan_chains]
+set clock_flops {}
+set clock_spares {}
+set synchronizer_counts {}
+foreach clock $reach_clocks {
+  dict set clock_flops $clock {}
+  dict set clock_spares $clock {}
+  dict set synchronizer_counts $clock 0
+}
+set other_flops 0
+set reach_start [clock milliseconds]
+foreach inst [$block getInsts] {
+  if {![dict exists $flop_masters [[$inst getMaster] getName]] || ![$inst isPlaced]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $clock_flops $port]} {
+    incr other_flops
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[string match spare_* $name]} {
+    dict lappend clock_spares $port $name {*}$centre
+    continue
+  }
+  set synchronizer 0
+  foreach pattern $synchronizer_patterns {
+    if {[string match $pattern $name]} {
+      set synchronizer 1
+      break
+    }
+  }
+  if {$synchronizer} {
+    dict incr synchronizer_counts $port
+  } else {
+    dict lappend clock_flops $port $name {*}$centre
+  }
+}
+
+# Measure the reach of the spare flops over the flops of each clock
+set reach_rows {}
+set reach_figures {}
+foreach clock $reach_clocks {
+  set flops [dict get $clock_flops $clock]
+  set spares [dict get $clock_spares $clock]
+  set flop_total [expr {[llength $flops] / 3}]
+  set spare_total [expr {[llength $spares] / 3}]
+  set problems {}
+  if {$flop_total == 0} {
+    lappend problems "no flop outside the spares is on $clock"
+    set reach {0.0 none none {}}
+  } elseif {$spare_total == 0} {
+    lappend problems "no spare flop is on $clock, for $flop_total flops"
+    set reach {0.0 none none {}}
+  } else {
+    set reach [farthest_cell $flops $spares $spare_reach_limit]
+  }
+  lassign $reach distance farthest_flop nearest_spare over
+  foreach {name flop_distance spare} [lsort -real -decreasing -stride 3 -index 1 $over] {
+    lappend problems "$name lies [microns $flop_distance] um from its nearest $clock spare flop $spare, over $spare_reach_limit um"
+  }
+  set synchronizers [dict get $synchronizer_counts $clock]
+  puts "spares: $clock: $flop_total flops, $synchronizers synchronizer stages left out, $spare_total spare flops, farthest flop $farthest_flop, [microns $distance] um from $nearest_spare"
+  outcome "$clock flops within $spare_reach_limit um of a spare flop of their clock" $problems
+  lappend reach_rows [format "%-9s %6d %6d %6d %8.1f  %-22s %s" $clock $spare_total $flop_total $synchronizers $distance $nearest_spare $farthest_flop]
+  lappend reach_figures "$clock [microns $distance]"
+}
+puts "spares: flop reach measured in [expr {[clock milliseconds] - $reach_start}] ms, $other_flops flops on no clock port of the chains"
+
 # Write the report
 set lines [list "Spare cells, stage $stage, $::env(STAGE_DB)" "" "Clusters (um, distances Manhattan)"]
 lappend lines [format "%-16s %-6s %-17s %-17s %7s %9s %5s  %s" cluster kind site centre offset cells used flops]
@@ -600,6 +696,9 @@ foreach master_name [lsort [dict keys $by_master]] {
   set values [lmap key {planned found used} {expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}}]
   lappend lines [format "%-24s %8d %8d %8d" $master_name {*}$values]
 }
+lappend lines "" "Reach of the spare flops per clock (um, distances Manhattan)"
+lappend lines [format "%-9s %6s %6s %6s %8s  %-22s %s" clock spares flops syncs farthest "nearest spare flop" "farthest flop"]
+lappend lines {*}$reach_rows
 lappend lines "" "Totals"
 lappend lines [format "%-36s %d" "spare cells" $spare_count]
 lappend lines [format "%-36s %d" "spare cells used" [dict size $used]]
@@ -623,9 +722,9 @@ set seconds [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]
 if {[llength $failures] > 0} {
   set verdict "spares: FAIL, [llength $failures] checks failed: [join $failures {, }]"
 } else {
-  set verdict [format "spares: PASS, %d clusters, %d spare cells (%.2f%% of cells, %.2f%% of area), farthest cell %.1f um, %d of %d flops on chains, %d used, in %s s" \
+  set verdict [format "spares: PASS, %d clusters, %d spare cells (%.2f%% of cells, %.2f%% of area), farthest cell %.1f um, farthest flop per clock %s um, %d of %d flops on chains, %d used, in %s s" \
     [dict size $members] $spare_count [expr {100.0 * $spare_count / $cell_count}] [expr {100.0 * $spare_area / $cell_area}] \
-    $farthest_distance $on_chain $flop_count [dict size $used] $seconds]
+    $farthest_distance [join $reach_figures {, }] $on_chain $flop_count [dict size $used] $seconds]
 }
 set report_file $report_dir/spares_$stage.rpt
 set file [open $report_file w]

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # Read the floorplan and constraints
 read_db $build_dir/floorplan/floorplan.odb
 read_sdc $sdc_file
+source [file join [file dirname [info script]] eco_margin.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
@@ -24,6 +25,30 @@ foreach {region group} $channel_fences {
 # Add the spare cells, then stitch the chains by location
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Keep the outputs of the crossing test from repair
+# Change order 1 joins the design at these nets, and the ECO finds them by
+# their function, so repair must not fold them into the logic that they feed.
+set kept_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $eco_join_pattern [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![string match $eco_join_pattern [[$load getInst] getName]]} {
+        $net setDoNotTouch 1
+        incr kept_nets
+        break
+      }
+    }
+  }
+}
+puts "place: $kept_nets outputs of the crossing test kept from repair"
 
 # Buffer the ports, then repair slew, load and fanout
 # The test controls are held by case analysis in the functional constraints,

@@ -126,9 +126,10 @@ set synchronizer_patterns {*u_sync* *reset_sync*}
 # that follow the strips, so that every standard cell lies within 200 um of
 # one. The middle band takes three rows 200 um apart, each gap one row 90 um
 # from the core edge, and each channel one on its middle line. A cluster
-# holds the gates of a small metal fix, a delay cell for hold and two scan
-# flops. In the gaps one flop is of the clock of the logic there, corr_clk
-# north and apb_pclk south.
+# holds the gates of a small metal fix, a delay cell for hold, an antenna
+# diode and two scan flops. In and next to the gaps one flop is of the clock
+# of the logic there, corr_clk north and apb_pclk south. The clusters on the
+# channel rows, beside the macro inputs, hold a second delay cell.
 set spare_columns 14
 set spare_band_rows 3
 set spare_band_row_pitch 200.0
@@ -148,6 +149,10 @@ set spare_mix {
   sg13g2_xor2_1 1
   sg13g2_nand3_1 1
   sg13g2_dlygate4sd3_1 1
+  sg13g2_antennanp 1
+}
+set spare_channel_extra {
+  sg13g2_dlygate4sd3_1 1
 }
 set spare_gates_per_tie 16
 set spare_flop sg13g2_sdfrbpq_1
@@ -155,15 +160,22 @@ set spare_clock core_clk
 set tie_low_cell {sg13g2_tielo L_LO}
 set tie_high_cell {sg13g2_tiehi L_HI}
 
+# Cells where change order 1 joins the design
+# Its AND gates on spares add about 0.5 ns after the crossing test, so the
+# flow repairs the paths through the test's outputs to a margin of 0.6 ns.
+set eco_join_pattern *u_crossing_test*
+set eco_join_margin 0.6
+
 # Clusters of the pending changes
 # Each holds its change's logic as mapped onto the spare masters alone, half
 # again as reserve, and buffers, inverters and delay cells for its timing.
-# Change order 1 maps to 74 gates and change order 2 to 39 gates and five
-# flops. The status flags mark the status register, since the template and
+# Change order 1 maps to 74 gates, and takes 17 of the threshold's bits
+# from inverted copies through spare inverters. Change order 2 maps to 39
+# gates and five flops. The status flags mark the status register, since the template and
 # gain registers of the same module lie in the middle band.
 set spare_targets {
   crossing_test *u_crossing_test* {
-    sg13g2_inv_1 42
+    sg13g2_inv_1 68
     sg13g2_nand2_1 18
     sg13g2_nor2_1 18
     sg13g2_o21ai_1 14
@@ -176,6 +188,7 @@ set spare_targets {
     sg13g2_dlygate4sd3_1 6
     sg13g2_mux2_1 2
     sg13g2_xor2_1 2
+    sg13g2_antennanp 2
   } {core_clk 2}
   status_register *u_registers.*_flag* {
     sg13g2_nor2_1 27
@@ -191,6 +204,7 @@ set spare_targets {
     sg13g2_mux2_1 1
     sg13g2_xor2_1 1
     sg13g2_a22oi_1 1
+    sg13g2_antennanp 1
   } {core_clk 8}
 }
 

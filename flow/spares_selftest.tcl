@@ -71,6 +71,52 @@ close $file
 puts "spares_selftest: wrong_clock.odb has $moved on $other, planned $planned"
 $clock_pin connect $own_net
 
+# Move the corr_clk spare flops around the north gap onto core_clk
+# Row 4 and the gap rows hold every corr_clk spare flop of the grid. Each
+# flop takes the clock net of its own cluster's core_clk flop, and gets its
+# own net back once the layout is written.
+set moved_pins {}
+foreach {cluster x y gates flops} $sites {
+  if {![string match {r[467]c*} $cluster]} {
+    continue
+  }
+  set index 0
+  set core_net ""
+  set corr_pins {}
+  foreach {clock number} $flops {
+    for {set count 0} {$count < $number} {incr count} {
+      set flop [$block findInst spare_${cluster}_flop_$index]
+      if {$flop eq "NULL"} {
+        error "spares_selftest: no flop spare_${cluster}_flop_$index"
+      }
+      if {$clock eq "core_clk"} {
+        set core_net [[$flop findITerm CLK] getNet]
+      } elseif {$clock eq "corr_clk"} {
+        lappend corr_pins [$flop findITerm CLK]
+      }
+      incr index
+    }
+  }
+  if {$core_net eq "" || $core_net eq "NULL"} {
+    continue
+  }
+  foreach pin $corr_pins {
+    lappend moved_pins $pin [$pin getNet]
+    $pin connect $core_net
+  }
+}
+if {[llength $moved_pins] == 0} {
+  error "spares_selftest: no corr_clk spare flop in rows 4, 6 and 7"
+}
+write_db $out_dir/north_clock.odb
+set file [open $out_dir/north_clock.expect w]
+puts $file {^spares: corr_clk flops within [0-9.]+ um of a spare flop of their clock: FAIL}
+close $file
+puts "spares_selftest: north_clock.odb has [expr {[llength $moved_pins] / 2}] corr_clk spare flops of rows 4, 6 and 7 on core_clk"
+foreach {pin net} $moved_pins {
+  $pin connect $net
+}
+
 # Remove every cell of the chosen cluster
 foreach inst $cells {
   $inst setDoNotTouch 0
