@@ -64,7 +64,7 @@ export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS CLOCK_GATE_CELL DONT_USE_CELLS KEE
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS)
 export SLOW_LIB_FILES := $(SLOW_LIBS)
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/eco_margin.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl
@@ -268,6 +268,8 @@ define signoff_revision
 	$(call signoff_step,$(1): floorplan and scan targets on the final layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
 	  STAGE_DB=$(call revision_dir,$(1))/final/final.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
 	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,$(1)_check_targets_final)
+	$(call signoff_step,$(1): spare plan on the final layout,$(SIGNOFF_MAKE) check-spares STAGE=$(1) \
+	  STAGE_DB=$(call revision_dir,$(1))/final/final.odb,$(1)_check_spares)
 	$(call signoff_step,$(1): scan shift through every chain,$(SIGNOFF_MAKE) scan-shift \
 	  NETSIM_NETLIST=$(call revision_dir,$(1))/final/final.v NETSIM_DIR=$(call revision_dir,$(1))/netsim,$(1)_scan_shift)
 	$(call signoff_step,$(1): four-state reset check,$(SIGNOFF_MAKE) xcheck \

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] macro_clocks.tcl]
 # Read the placement and constraints
 read_db $build_dir/place/placed.odb
 read_sdc $sdc_file
+source [file join [file dirname [info script]] eco_margin.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
@@ -150,6 +151,7 @@ connect_supplies
 # constraints are read again once the tree exists.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source [file join [file dirname [info script]] eco_margin.tcl]
 set_propagated_clock [all_clocks]
 set_timing_derate -early $derate_early
 set_timing_derate -late $derate_late_wires

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+source [file join [file dirname [info script]] eco_margin.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
