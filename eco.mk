@@ -4,6 +4,15 @@
 # folder, so that rtl/ and tb/ still build the base.
 
 ECO_REVISIONS := eco1 eco2
+
+# Cells that each revision's new logic may use
+# eco1 is a metal-only change, so its logic is mapped onto the masters of
+# the spare clusters alone (flow/settings.tcl); eco2 may add any cell.
+LIBRARY_CELLS := $(shell grep -E '^[[:space:]]*cell[[:space:]]*.[[:space:]]*"?sg13g2_' $(firstword $(SLOW_LIBS)) | grep -o 'sg13g2_[a-z0-9_]*')
+SPARE_MASTERS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 \
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand3_1 sg13g2_dlygate4sd3_1
+eco1_CONE_DONT_USE := $(filter-out $(SPARE_MASTERS),$(LIBRARY_CELLS))
+eco2_CONE_DONT_USE := $(DONT_USE_CELLS)
 ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json
 
 .PHONY: eco-sources ecos $(ECO_REVISIONS) $(addsuffix -views,$(ECO_REVISIONS)) $(addsuffix -sources,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS))
@@ -35,11 +44,11 @@ $(1)-synth: $(BUILD_DIR)/$(1)/design.json
 
 # Synthesize the new logic of the change on its own
 $(BUILD_DIR)/$(1)/cone/cone.digest: FORCE
-	$$(call digest,eco/$(1)_cone.sv eco/$(1)_cone.sdc $(CONE_SCRIPT) $(SLOW_LIBS),top=$(1)_cone dont_use=$(DONT_USE_CELLS))
+	$$(call digest,eco/$(1)_cone.sv eco/$(1)_cone.sdc $(CONE_SCRIPT) $(SLOW_LIBS),top=$(1)_cone dont_use=$($(1)_CONE_DONT_USE))
 
 $(BUILD_DIR)/$(1)/cone/cone.v: $(BUILD_DIR)/$(1)/cone/cone.digest
 	$$(call run_step,env CONE_TOP=$(1)_cone CONE_RTL=eco/$(1)_cone.sv CONE_SDC=eco/$(1)_cone.sdc CONE_NETLIST=$$@ \
-	  $(CONE_SYNTH),$(1)_cone)
+	  DONT_USE_CELLS="$($(1)_CONE_DONT_USE)" $(CONE_SYNTH),$(1)_cone)
 	@test -s $$@ || { echo "$(1): FAIL, no netlist of the new logic"; exit 1; }
 
 # Find the base nets that the change joins

@@ -11,9 +11,18 @@ set eco_spares_used {}
 set eco_touched_nets {}
 set eco_retired_cells {}
 set eco_extractions 0
+set eco_blocked {}
+set eco_layers_before {}
+set eco_layers_after {}
 
 # Reach of a spare cell, in um from where the new logic belongs
 set spare_reach 60.0
+
+# Layers of a metal-only change
+# A change on spares is routed below Via4, and every wire on Via4 and above
+# is held, so that Via4, Metal5 and the grid keep their masks.
+set metal_only_top_layer Metal4
+set metal_only_held_layers {Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 
 # Read the routed base and its constraints
 proc eco_read_base {} {
@@ -107,6 +116,62 @@ proc eco_nearest_copy {net x y} {
     }
   }
   return $best
+}
+
+# Give back the copy of a signal to tap nearest a point, of either polarity
+# Like eco_nearest_copy, but a copy of the inverse serves too, and a copy with
+# a wire on one of the held layers is taken only where no other reaches
+# near. Gives back the net and whether it carries the inverse.
+proc eco_nearest_tap {net x y held_layers} {
+  set best {}
+  set best_distance 1e30
+  set best_held {}
+  set best_held_distance 1e30
+  set queue [list [list $net 0]]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    set on_held 0
+    if {[$current getWire] ne "NULL"} {
+      foreach layer [eco_wire_layers [$current getWire]] {
+        if {$layer in $held_layers} {
+          set on_held 1
+        }
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      lassign [eco_centre $inst] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y) + ($inverted ? 1.0 : 0.0)}]
+      if {!$on_held && $distance < $best_distance} {
+        set best [list $current $inverted]
+        set best_distance $distance
+      }
+      if {$on_held && $distance < $best_held_distance} {
+        set best_held [list $current $inverted]
+        set best_held_distance $distance
+      }
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind] && ![string match spare_* [$inst getName]]} {
+        set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+        }
+      }
+    }
+  }
+  if {$best ne "" && $best_distance <= $best_held_distance + $::spare_reach} {
+    return $best
+  }
+  return $best_held
 }
 
 # Note a net whose wires the ECO must redo
@@ -205,7 +270,7 @@ proc eco_take_spare {group master x y reach} {
   set best_distance $reach
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![string match spare_${group}_${master}_* $name] || [lsearch -exact $::eco_spares_used $inst] >= 0} {
+    if {![string match spare_${group}_${master}_\[0-9\]* $name] || [lsearch -exact $::eco_spares_used $inst] >= 0 || [dict exists $::eco_blocked $name]} {
       continue
     }
     set used 0
@@ -234,7 +299,7 @@ proc eco_take_spare {group master x y reach} {
 # anchor, every cell belongs there instead. A cell goes on a spare of its
 # master if one lies within reach of that point, else a new cell is made
 # there. Nets inside the logic are new.
-proc eco_add_cone {cone port_nets group reach {anchor {}}} {
+proc eco_add_cone {cone port_nets group reach {anchor {}} {spares_only 0}} {
   lassign $cone ports cells
   foreach port $ports {
     foreach key [lindex $port 2] {
@@ -320,6 +385,12 @@ proc eco_add_cone {cone port_nets group reach {anchor {}}} {
     }
     lassign $place x y
     set inst [eco_take_spare $group $master $x $y $reach]
+    if {$inst eq "" && $spares_only} {
+      set inst [eco_take_spare * $master $x $y $::spare_reach_limit]
+      if {$inst eq ""} {
+        error "eco: no unused spare $master within $::spare_reach_limit um of cell $name"
+      }
+    }
     if {$inst ne ""} {
       lappend ::eco_spares_used $inst
       unset_dont_touch [$inst getName]
@@ -458,6 +529,191 @@ proc eco_route {} {
   return $rewired
 }
 
+# Route the touched nets, holding every wire on the held layers
+# The router reroutes neighbours of the nets that it works on, so each other
+# net with a wire on a held layer is made special for the run, with its
+# wire shapes copied as special boxes, which the router only avoids. Its own
+# wire is detached and put back afterwards, unchanged. Nets below the held
+# layers stay free to make way. The touched nets are routed between the given
+# layers.
+proc eco_route_held {held_layers bottom_layer top_layer} {
+  set touched {}
+  foreach net $::eco_touched_nets {
+    dict set touched [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      foreach layer [eco_wire_layers [$net getWire]] {
+        dict set ::eco_layers_before $layer 1
+        if {$layer in $held_layers} {
+          puts "eco: touched net [$net getName] had a wire on $layer"
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Copy each held wire into special boxes
+  set held {}
+  set boxes 0
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set on_held 0
+    foreach layer [eco_wire_layers $wire] {
+      if {$layer in $held_layers} {
+        set on_held 1
+      }
+    }
+    if {!$on_held} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via ne "NULL"} {
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+        }
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr boxes
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire $swire
+  }
+  puts "eco: [expr {[llength $held] / 3}] nets on [join $held_layers {, }] held as $boxes special boxes"
+
+  # Route the touched nets
+  global_route -end_incremental
+  detailed_route -output_drc $::report_dir/${::eco}_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -droute_end_iter $::droute_end_iteration
+
+  # Put the held wires back
+  foreach {net wire swire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+  foreach net $::eco_touched_nets {
+    if {[$net getWire] ne "NULL"} {
+      foreach layer [eco_wire_layers [$net getWire]] {
+        dict set ::eco_layers_after $layer 1
+      }
+    }
+  }
+  connect_supplies
+  puts "eco: [dict size $touched] nets routed again on $bottom_layer to $top_layer"
+  return [dict size $touched]
+}
+
+# Find the spares whose pins the held wires may shut in
+# A net with a wire on a held layer is held whole, its lower wires too, so a
+# spare under one of its Metal1 or Metal2 wires or Via1 cuts can lose the
+# router's access to its pins. Such spares are left unused.
+proc eco_find_blocked_spares {held_layers} {
+  set bucket [expr {20 * $::dbu}]
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+        dict lappend boxes "$x,$y" [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set ::eco_blocked {}
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set on_held 0
+    foreach layer [eco_wire_layers [$net getWire]] {
+      if {$layer in $held_layers} {
+        set on_held 1
+      }
+    }
+    if {!$on_held} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni {Metal1 Metal2}} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+        for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+          if {![dict exists $boxes "$x,$y"]} {
+            continue
+          }
+          foreach entry [dict get $boxes "$x,$y"] {
+            lassign $entry inst bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+              dict set ::eco_blocked [$inst getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $::eco_blocked] spares lie under wires that are held"
+}
+
+# Give back the layers, metal and cut, that a wire uses
+proc eco_wire_layers {wire} {
+  set layers {}
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        dict set layers [$layer getName] 1
+      }
+      set upper [[$via getTopLayer] getLowerLayer]
+      dict set layers [$upper getName] 1
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
 # Give back the worst slack over both corners, in ns
 proc eco_worst_slack {delay} {
   set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
@@ -537,8 +793,10 @@ proc eco_markers {} {
 }
 
 # Fill, then write the ECO's layout, netlists and parasitics
-proc eco_finish {} {
-  filler_placement $::fill_cells
+proc eco_finish {{fill 1}} {
+  if {$fill} {
+    filler_placement $::fill_cells
+  }
   connect_supplies
   check_placement
   set final_dir $::eco_dir/final
@@ -556,5 +814,7 @@ proc eco_finish {} {
   puts $counts [format "%-28s %d" nets_touched [llength $::eco_touched_nets]]
   puts $counts [format "%-28s %d" router_violations [eco_markers]]
   puts $counts [format "%-28s %d" antenna_violations [check_antennas]]
+  puts $counts [format "%-28s %s" touched_layers_before [join [lsort [dict keys $::eco_layers_before]] ,]]
+  puts $counts [format "%-28s %s" touched_layers_after [join [lsort [dict keys $::eco_layers_after]] ,]]
   close $counts
 }

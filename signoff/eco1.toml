@@ -9,12 +9,15 @@ def = "$build/eco1/final/final.def"
 gds = "$build/eco1/final/final.gds"
 
 # The frozen base
-# The ECO starts from the routed base layout. Its ports, pin shapes and
-# order, outline, clock tree and the places of the base cells are kept.
+# The ECO starts from the routed base layout and is a metal-only change on
+# its spare cells. Its ports, pin shapes and order, outline, clock tree, the
+# places of the base cells and the base layers (every cell, fill included)
+# are kept, and so are the wires and vias from Via4 up.
 [frozen]
 start = "$build/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a late change on the signed-off base: only the change's own cells are added or edited"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on the signed-off base: only spare cells are connected, and only Via1 to Metal4 are rerouted"
 
 # Budgets of the change order
 [[goal]]
