@@ -45,6 +45,8 @@ ci:
 	$(call ci_step,early sign-off of the placed design,$(CI_MAKE) ci-early)
 	$(call ci_step,floorplan and scan targets,$(CI_MAKE) check-targets)
 	$(call ci_step,target check on a broken layout,$(CI_MAKE) check-targets-selftest)
+	$(call ci_step,spare plan on the placed design,$(CI_MAKE) check-spares STAGE=placed)
+	$(call ci_step,spare check on broken layouts,$(CI_MAKE) check-spares-selftest STAGE=placed)
 	@echo "ci: all steps passed in $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/ci.start) )) s"
 
 ci-model:

@@ -11,10 +11,12 @@ create_clock -name apb_pclk -period 40.0 [get_ports apb_pclk]
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
-# Hold the test controls in shift
-# The tester keeps the resets released during shift; test_mode routes them
-# around the synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the static test controls in shift
+# The tester keeps the resets released and test_mode high through a whole
+# test; test_mode routes the resets around the synchronizers. scan_en is left
+# free, since the tester switches it between shift and capture, so its
+# network to every scan flop and clock gate is timed against its port
+# budget below, as are the functional paths that it selects.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {core_rst_n corr_rst_n apb_presetn}]
 
@@ -69,3 +71,23 @@ set_false_path -hold -from [get_clocks corr_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks corr_clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# Bound scan_en at the scan flops of the other clocks
+# The port has one budget for each clock, and each scan flop is timed
+# against the budget of its own clock. The same change also reaches the
+# flops of the other two clocks under their budgets, which the tester meets
+# by stepping all three clocks together in shift, so those pairs are bounded
+# at one shift cycle less the uncertainty.
+# Every clock gate is on core_clk, and its test enable is SCE as on the flops.
+foreach capture {core_clk corr_clk apb_pclk} {
+  set sinks [all_registers -clock $capture -cells]
+  if {$capture eq "core_clk"} {
+    set sinks [concat $sinks [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
+  }
+  set enables [get_pins -of_objects $sinks -filter "lib_pin_name == SCE"]
+  foreach launch {core_clk corr_clk apb_pclk} {
+    if {$launch ne $capture} {
+      set_max_delay 38.8 -ignore_clock_latency -from [get_clocks $launch] -to $enables
+    }
+  }
+}

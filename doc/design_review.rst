@@ -293,3 +293,120 @@ statement of work, the specification, the RTL patches and the base layout.
        logic. The revision is told by the chip's own identification
        (integration notes, section Revisions).
      - None.
+
+Spare plan
+----------
+
+The spare plan of release 1.1 (specification, section Spare cells, and the
+metal-only route of change order 1 in the ECO plan) was reviewed by a
+reviewer who had no part in it, against the statement of work, the
+specification, the flow settings and a first layout built with the plan.
+The reviewer worked a fix far from the change clusters, a hold fix, a new
+flop in each clock domain, change order 1's timing on spares and the masks
+that a metal fix changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The legalizer keeps cells that are not members of a region out of it,
+       so all 16 clusters whose sites lie in the two gaps were pushed out,
+       98 to 300 um. 2,405 cells were then over 200 um from a cluster (the
+       farthest 453 um), every ``corr_clk`` spare flop sat outside the north
+       gap, and the accumulator channel mouths took 144 spare cells.
+     - high
+     - A cluster whose site lies in a gap joins the gap's placement group.
+     - ``make check-spares`` on every revision: clusters within 50 um of
+       their sites and every cell within 200 um of a cluster. It fails on
+       the first layout (run r11).
+   * - P2
+     - The metal-only route rerouted each touched net whole on Metal2 to
+       Metal4, so the Metal5 and Via4 wires of a touched net were lost: 24
+       of the 36 nets that change order 1 taps carried Metal5, and about
+       half of all nets over 100 um do.
+     - high
+     - Each input is tapped from the nearest copy of its signal that has no
+       wire on Via4 or above, through a spare inverter where the copy is
+       the inverse, and every other net with a wire on Via4 or above is
+       held while the touched nets are routed. Where no such copy reaches
+       near, the net is rerouted and the run record names it.
+     - Sign-off ``frozen`` with the held layers on eco1 (run r12).
+   * - P3
+     - Threshold bits 7 and 16 to 19 have no copy of the same polarity near
+       the crossing test, so the change hung 450 to 720 um branches on the
+       registers' own drive-1 outputs, which slows the base comparisons
+       through them by about 0.55 ns.
+     - medium
+     - Inverted copies serve, through spare inverters of the crossing test
+       cluster, which was sized for 17 more inverters. The flow repairs
+       the paths through the crossing test to 0.6 ns under the period, so
+       that the AND gates on spares fit.
+     - Sign-off ``slack`` on eco1 (run r12).
+   * - P4
+     - The spares held no antenna diode, the change may add no cell, and
+       its routes stop at Metal4, so an antenna fault on a rerouted net
+       had no repair.
+     - medium
+     - One antenna diode in every grid cluster, two in the crossing test
+       cluster and one in the status cluster.
+     - Sign-off ``antenna`` on eco1 (run r12).
+   * - P5
+     - Even at their sites, 37 ``corr_clk`` flops lay over 200 um from a
+       ``corr_clk`` spare flop (the pass-through's last stage at 253 um),
+       and one APB flop at 223 um.
+     - medium
+     - Row 4 under the north gap carries a ``corr_clk`` flop and row 2 over
+       the south gap an ``apb_pclk`` flop, and the check measures for each
+       clock the farthest flop from a spare flop of its clock,
+       synchronizer stages left out.
+     - ``make check-spares``, reach for each clock; the self-test fails
+       on a layout whose ``corr_clk`` spares were moved to ``core_clk``.
+   * - P6
+     - One delay cell a cluster meets a hold miss into an SRAM input at the
+       fast corner only at the lower end of the 0.25 to 0.38 ns needed.
+     - low
+     - The clusters on the channel rows, beside the macro inputs, hold a
+       second delay cell, and the specification names the other sources of
+       delay on spares.
+     - None: no hold fix was needed on eco1.
+   * - P7
+     - Every spare tie-low net is over the cells' fanout limit of 8 (16
+       gates, up to 56 pins).
+     - low
+     - Not changed: a tie net never switches, and sign-off ``electrical``
+       does not count it. Taking a spare reroutes its tie net, which the
+       ECO counts among its rerouted nets.
+     - Sign-off ``electrical`` (run r12).
+   * - P8
+     - Figures of the plan did not match their derivation: 58 for 60
+       mapped gates in the status cluster, and the farthest points placed
+       at the gap corners (104 to 182 um) instead of mid-gap (191.9 um).
+     - low
+     - Text corrected (specification, section Spare cells).
+     - ``make check-spares`` reports the farthest cell of each layout.
+   * - P9
+     - The 200 um reach had no timing figure.
+     - low
+     - The specification gives it: up to 400 um of wire, about 0.2 ns
+       buffered and up to 0.45 ns from a drive-1 spare.
+     - None.
+   * - P10
+     - The 146 ``core_clk`` spare flops are clocked in every cycle (about
+       1.1 mW), and spare gates cannot be tested.
+     - low
+     - Power is measured on base 1.1 against release 1.0, and the
+       specification claims no test coverage for spares.
+     - Sign-off ``power`` (run r12).
+   * - P11
+     - The lane saturation registers of change order 2 lie 1.3 to 1.6 mm
+       from their lanes, so the overflow OR and the wire need buffering.
+     - low
+     - Not changed: eco2 is an all-layer change, and its repair buffers the
+       wire.
+     - Sign-off ``slack`` on eco2 (run r12).

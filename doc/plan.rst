@@ -622,8 +622,9 @@ Sites
 ~~~~~
 
 Every standard cell must lie within 200 um (Manhattan) of the middle of a
-cluster, which is the reach at which a spare still costs less wire delay
-than a new cell would cost area. The sites form a grid of 14 columns at a
+cluster. A spare at that reach adds up to 400 um of wire out and back,
+which costs about 0.2 ns buffered and up to 0.45 ns when a drive-1 spare
+drives it, 3% to 6% of the core period. The sites form a grid of 14 columns at a
 pitch of 159.7 um (the core width divided by 14) and eight rows that follow
 the strips:
 
@@ -645,7 +646,8 @@ the strips:
    * - 2 to 4
      - 319.0, 519.0, 719.0
      - Middle band, 200 um apart about its middle line
-     - All
+     - All (row 2 under the south gap and row 4 under the north gap carry
+       a flop of the gap's clock)
    * - 5, 6
      - 944.1
      - Middle line of the accumulator channels, on across the north gap
@@ -658,15 +660,19 @@ the strips:
 A column is left out of a row where it falls on a macro or its halo, which
 gives 76 grid clusters. With the columns 160 um apart, a cell between two
 rows is at most half a pitch (80 um) away across and half the row spacing
-up or down: 100 um in the middle band, and up to 120 um where the middle
-band meets a channel row. The corners of the gaps are the farthest
-points, at about 190 um from a site. The farthest cell of the layout is
-measured on each revision (``make check-spares``).
+up or down: up to 143 um in the residual channels and 180 um in the middle
+band. The farthest points lie inside the gaps, halfway between rows and
+columns, at 191.9 um from a site in the north gap and 187.6 um in the
+south gap. A cluster whose site lies in a gap is a member of the gap's
+placement region, since the legalizer keeps other cells out of a region.
+The farthest cell of the layout, and for each clock the farthest flop from
+a spare flop of its clock, are measured on each revision (``make
+check-spares``).
 
 Mix
 ~~~
 
-A grid cluster holds 18 cells:
+A grid cluster holds 19 cells, and 20 on the channel rows:
 
 .. list-table::
    :header-rows: 1
@@ -690,8 +696,12 @@ A grid cluster holds 18 cells:
      - 1 each
      - A select, a comparison bit, a three-input term
    * - Delay cell (``sg13g2_dlygate4sd3_1``)
+     - 1, 2 on the channel rows
+     - Hold repair on a path that a fix shortened, above all into a macro
+       input
+   * - Antenna diode (``sg13g2_antennanp``)
      - 1
-     - Hold repair on a path that a fix shortened
+     - A rerouted net that breaks the antenna rule
    * - Tie-low, tie-high
      - 1 each
      - The gates' inputs and the flops' resets, and constants of a fix
@@ -701,11 +711,14 @@ A grid cluster holds 18 cells:
 
 These are the cells that a metal fix of next-state or decode logic is
 mapped onto; a fix maps its logic onto them alone. Both flops of a grid
-cluster are on ``core_clk``, except in the gaps: in the north gap, beside
-the ingest FIFO and the pass-through, one of each cluster's two flops is on
-``corr_clk``, and in the south gap, beside the APB bridge and the registers,
-one is on ``apb_pclk``. A new register of any clock domain therefore finds
-a spare flop of its own clock without a crossing.
+cluster are on ``core_clk``, except in and next to the gaps: in the north
+gap and in row 4 below it, beside the ingest FIFO and the pass-through,
+one of each cluster's two flops is on ``corr_clk``, and in the south gap
+and in row 2 above it, beside the APB bridge and the registers, one is on
+``apb_pclk``. A new register of any clock domain therefore finds a spare
+flop of its own clock without a crossing. A hold fix takes the delay cells
+of its cluster first, then chained spare buffers and inverters, and may
+take its source after a hold buffer that the base already has.
 
 Clusters of the pending changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -723,28 +736,32 @@ for its timing:
      - Cells of the cluster
    * - ``crossing_test`` (change order 1)
      - 74 gates: 28 inverters, 12 NAND2, 12 NOR2, 9 OAI21, 7 AOI21,
-       5 AOI22, 1 NAND3
-     - 113 mapped gates plus 4 buffers of each drive, 2 strong inverters,
-       6 delay cells, 2 MUX2, 2 XOR2, 10 tie cells and 2 ``core_clk``
-       flops (145)
+       5 AOI22, 1 NAND3; and 17 inverters that restore the polarity of
+       threshold bits taken from inverted copies
+     - 139 mapped gates plus 4 buffers of each drive, 2 strong inverters,
+       6 delay cells, 2 MUX2, 2 XOR2, 2 antenna diodes, 12 tie cells and
+       2 ``core_clk`` flops (175)
    * - ``status_register`` (change order 2)
      - 39 gates: 18 NOR2, 9 inverters, 5 NAND3, 4 AOI21, 2 NAND2, 1 OAI21,
        and five flops
-     - 58 mapped gates plus 2 buffers of each drive, 1 strong inverter,
-       4 delay cells, 1 MUX2, 1 XOR2, 1 AOI22, 6 tie cells and 8
-       ``core_clk`` flops (86)
+     - 60 mapped gates plus 2 buffers of each drive, 1 strong inverter,
+       4 delay cells, 1 MUX2, 1 XOR2, 1 AOI22, 1 antenna diode, 6 tie
+       cells and 8 ``core_clk`` flops (87)
 
 Each tie-low cell serves at most 16 gates, so that no tie net runs far.
 
 Totals
 ~~~~~~
 
-The plan adds 1,599 cells (76 grid clusters of 18, and 145 and 86 in the
-two change clusters), about 2.2% of the cells of the placed base. Their
-area and their effect on utilization and timing are measured on the
-layout and given in the run record of release 1.1. The spares are placed
-before timing repair and the clock tree, so their cost shows as the
-legalization of the cells around each cluster and as 162 more clock sinks.
+The plan adds 1,724 cells (76 grid clusters of 19 and 18 more delay cells
+on the channel rows, and 175 and 87 in the two change clusters), about 2.2%
+of the cells of the placed base. Their area and their effect on
+utilization, timing and power are measured on the layout and given in the
+run record of release 1.1. The spares are placed before timing repair and
+the clock tree, so their cost shows as the legalization of the cells
+around each cluster and as 162 more clock sinks, which are clocked in
+every cycle. Spare cells have constant inputs and open outputs, so their
+faults cannot be tested, and no test coverage is claimed for them.
 
 RTL freeze
 ----------
@@ -849,9 +866,12 @@ in different ways, since they go on different masks:
   are made, so it is a metal-only change. Its logic is synthesized onto
   the spare masters alone, and each gate goes on an unused spare of its
   master, in the ``crossing_test`` cluster or else the nearest grid cluster.
-  No cell is added, removed, resized or moved, fill included. Timing is
-  repaired only with spare buffers, inverters and delay cells and by
-  rewiring. The touched nets are routed on Metal2 to Metal4 while every
+  No cell is added, removed, resized or moved, fill included. Each input
+  of the new logic is taken from the copy of its signal, in the buffer tree
+  behind its register, that comes nearest the crossing test without a wire
+  on Via4 or above, through a spare inverter where that copy carries the
+  inverse. Timing is repaired only with spare buffers, inverters and delay
+  cells and by rewiring. The touched nets are routed on Metal2 to Metal4 while every
   other wire is held as it is, so Via4, Metal5 and the grid's TopVia1,
   TopMetal1, TopVia2 and TopMetal2 do not change.
 * Change order 2 belongs to the next stepping, whose masks are all new, so
