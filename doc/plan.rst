@@ -870,8 +870,13 @@ in different ways, since they go on different masks:
   of the new logic is taken from the copy of its signal, in the buffer tree
   behind its register, that comes nearest the crossing test without a wire
   on Via4 or above, through a spare inverter where that copy carries the
-  inverse. Timing is repaired only with spare buffers, inverters and delay
-  cells and by rewiring. The touched nets are routed on Metal2 to Metal4 while every
+  inverse. The gates first take the spares nearest the crossing test, and
+  each then trades with an unused spare of its master within 60 um that
+  lies nearer the pins it connects. Timing is repaired only with spare
+  buffers, inverters and delay cells and by rewiring: a spare buffer is put
+  beside each crossing output that has one within 40 um. The base flow
+  repairs every path through the crossing test to 0.75 ns under the
+  period, which leaves room for the AND gates. The touched nets are routed on Metal2 to Metal4 while every
   other wire is held as it is, so Via4, Metal5 and the grid's TopVia1,
   TopMetal1, TopVia2 and TopMetal2 do not change.
 * Change order 2 belongs to the next stepping, whose masks are all new, so

@@ -455,6 +455,79 @@ proc eco_retire {inst} {
   return 1
 }
 
+# Move each used spare's connections to a nearer unused spare
+# The new logic is first put on the spares nearest one point. Each used
+# spare then trades places with an unused spare of its master that lies
+# nearer the middle of the pins that it connects to, which shortens the new
+# wires without moving any cell.
+proc eco_improve_spares {passes reach} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set swaps 0
+    foreach inst $::eco_spares_used {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          lassign [eco_centre [$other getInst]] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        continue
+      }
+      set target_x [expr {$sum_x / $count}]
+      set target_y [expr {$sum_y / $count}]
+      lassign [eco_centre $inst] x y
+      set current [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      set master [[$inst getMaster] getName]
+      set other [eco_take_spare * $master $target_x $target_y [expr {min($reach, $current - 5.0)}]]
+      if {$other eq ""} {
+        continue
+      }
+      unset_dont_touch [$other getName]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set spare_iterm [$other findITerm $pin]
+        if {$spare_iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set spare_net [$spare_iterm getNet]
+        if {$net ne "NULL"} {
+          eco_touch $net
+          $iterm disconnect
+        }
+        if {$spare_net ne "NULL"} {
+          eco_touch $spare_net
+          $spare_iterm disconnect
+          $iterm connect $spare_net
+        }
+        if {$net ne "NULL"} {
+          $spare_iterm connect $net
+        }
+      }
+      set index [lsearch -exact $::eco_spares_used $inst]
+      set ::eco_spares_used [lreplace $::eco_spares_used $index $index $other]
+      set_dont_touch [$inst getName]
+      incr swaps
+    }
+    puts "eco: pass $pass, $swaps used spares moved to nearer ones"
+    if {$swaps == 0} {
+      break
+    }
+  }
+}
+
 # Give back each cell's master and location
 proc eco_cell_places {} {
   set places {}

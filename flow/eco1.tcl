@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] eco.tcl]
 eco_read_base
+set spare_buffer_reach 40.0
 eco_find_blocked_spares $metal_only_held_layers
 global_route -start_incremental
 
@@ -72,6 +73,37 @@ eco_add_cone $cone $port_nets crossing_test $spare_reach [list $anchor_x $anchor
 if {[llength $eco_new_cells] > 0} {
   error "eco: [llength $eco_new_cells] new cells in a metal-only change"
 }
+eco_improve_spares 4 $spare_reach
+
+# Buffer each base crossing output with a strong spare buffer beside it
+# Each output is a small gate of the crossing test, and the spares that now
+# read it lie tens of um away, which its drive cannot afford on the
+# critical crossing paths.
+set buffered 0
+for {set tap 0} {$tap < 8} {incr tap} {
+  set net [dict get $port_nets "crossing_base\[$tap\]"]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [eco_centre $driver] x y
+  set buffer [eco_take_spare * sg13g2_buf_4 $x $y $spare_buffer_reach]
+  if {$buffer eq ""} {
+    puts "eco: no spare buffer within $spare_buffer_reach um of crossing output $tap"
+    continue
+  }
+  lappend eco_spares_used $buffer
+  unset_dont_touch [$buffer getName]
+  set buffered_net [odb::dbNet_create $block eco1_crossing_base_$tap]
+  eco_move_loads $net $buffered_net {}
+  eco_connect $buffer A $net
+  eco_connect $buffer X $buffered_net
+  incr buffered
+  puts "eco: crossing output $tap buffered by [$buffer getName]"
+}
+puts "eco: $buffered crossing outputs buffered"
 puts "eco: [llength $eco_spares_used] spares used"
 
 # Route the touched nets below Via4, holding the wires above

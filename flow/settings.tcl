@@ -162,9 +162,9 @@ set tie_high_cell {sg13g2_tiehi L_HI}
 
 # Cells where change order 1 joins the design
 # Its AND gates on spares add about 0.5 ns after the crossing test, so the
-# flow repairs the paths through the test's outputs to a margin of 0.6 ns.
+# flow repairs the paths through the test's outputs to a margin of 0.75 ns.
 set eco_join_pattern *u_crossing_test*
-set eco_join_margin 0.6
+set eco_join_margin 0.75
 
 # Clusters of the pending changes
 # Each holds its change's logic as mapped onto the spare masters alone, half
