@@ -92,7 +92,7 @@ define stage_report
 endef
 VIEWER := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan place cts route finish views signoff ci-flow check-flow clean unit-sizes FORCE
+.PHONY: all synth floorplan place cts route finish views signoff ci-flow check-flow clean unit-sizes scan-enable-report FORCE
 all: finish
 
 synth: $(SYNTH_NETLIST)
@@ -301,6 +301,11 @@ signoff:
 	  echo "signoff: FAIL, not signed off (logs in $(SIGNOFF_LOG_DIR), reports in $(SIGNOFF_OUT_DIR))"; exit 1; \
 	fi
 	@echo "signoff: PASS, the sign-off command and every project check passed on every revision"
+
+# Time the scan enable network in shift mode on a final layout
+scan-enable-report: $(FINAL_GDS) flow/scan_enable_report.tcl constraints/$(DESIGN)_shift.sdc
+	$(call run_step,env STAGE_DB=$(or $(STAGE_DB),$(FINAL_DB)) STAGE_SPEF=$(or $(STAGE_SPEF),$(BUILD_DIR)/final/final.spef) \
+	  SHIFT_SDC=constraints/$(DESIGN)_shift.sdc $(PNR) flow/scan_enable_report.tcl,scan_enable_report)
 
 # Continuous integration: through placement, then the flow checks
 ci-flow: check-flow
