@@ -296,6 +296,7 @@ signoff:
 	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,base_check_targets_placed)
 	$(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(revision)))
 	$(foreach revision,$(ECO_REVISIONS),$(call signoff_equiv,$(revision)))
+	$(call signoff_step,base: scan enable network in shift mode,$(SIGNOFF_MAKE) scan-enable-report,base_scan_enable)
 	@cat $(SIGNOFF_LOG_DIR)/summary.txt
 	@if grep -qv ': pass$$' $(SIGNOFF_LOG_DIR)/summary.txt; then \
 	  echo "signoff: FAIL, not signed off (logs in $(SIGNOFF_LOG_DIR), reports in $(SIGNOFF_OUT_DIR))"; exit 1; \

@@ -887,7 +887,9 @@ proc eco_finish {{fill 1}} {
   puts $counts [format "%-28s %d" nets_touched [llength $::eco_touched_nets]]
   puts $counts [format "%-28s %d" router_violations [eco_markers]]
   puts $counts [format "%-28s %d" antenna_violations [check_antennas]]
-  puts $counts [format "%-28s %s" touched_layers_before [join [lsort [dict keys $::eco_layers_before]] ,]]
-  puts $counts [format "%-28s %s" touched_layers_after [join [lsort [dict keys $::eco_layers_after]] ,]]
+  if {[dict size $::eco_layers_after] > 0} {
+    puts $counts [format "%-28s %s" touched_layers_before [join [lsort [dict keys $::eco_layers_before]] ,]]
+    puts $counts [format "%-28s %s" touched_layers_after [join [lsort [dict keys $::eco_layers_after]] ,]]
+  }
   close $counts
 }
