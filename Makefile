@@ -283,6 +283,12 @@ define signoff_equiv
 
 endef
 
+# List the masks that one ECO revision changes
+define signoff_masks
+	$(call signoff_step,$(1): masks changed from the base,$(SIGNOFF_MAKE) $(1)-masks,$(1)_masks)
+
+endef
+
 signoff:
 	rm -rf $(SIGNOFF_BUILD_DIR)
 	@mkdir -p $(SIGNOFF_LOG_DIR)
@@ -297,6 +303,7 @@ signoff:
 	$(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(revision)))
 	$(foreach revision,$(ECO_REVISIONS),$(call signoff_equiv,$(revision)))
 	$(call signoff_step,base: scan enable network in shift mode,$(SIGNOFF_MAKE) scan-enable-report,base_scan_enable)
+	$(foreach revision,$(ECO_REVISIONS),$(call signoff_masks,$(revision)))
 	@cat $(SIGNOFF_LOG_DIR)/summary.txt
 	@if grep -qv ': pass$$' $(SIGNOFF_LOG_DIR)/summary.txt; then \
 	  echo "signoff: FAIL, not signed off (logs in $(SIGNOFF_LOG_DIR), reports in $(SIGNOFF_OUT_DIR))"; exit 1; \

@@ -15,7 +15,7 @@ eco1_CONE_DONT_USE := $(filter-out $(SPARE_MASTERS),$(LIBRARY_CELLS))
 eco2_CONE_DONT_USE := $(DONT_USE_CELLS)
 ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json
 
-.PHONY: eco-sources ecos $(ECO_REVISIONS) $(addsuffix -views,$(ECO_REVISIONS)) $(addsuffix -sources,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS))
+.PHONY: eco-sources ecos $(ECO_REVISIONS) $(addsuffix -views,$(ECO_REVISIONS)) $(addsuffix -masks,$(ECO_REVISIONS)) $(addsuffix -sources,$(ECO_REVISIONS)) $(addsuffix -synth,$(ECO_REVISIONS))
 ecos: $(ECO_REVISIONS)
 eco-sources: $(addsuffix -sources,$(ECO_REVISIONS))
 
@@ -77,6 +77,11 @@ $(BUILD_DIR)/$(1)/final/final.gds: $(BUILD_DIR)/$(1)/final/final.odb
 	  $(VIEWER) flow/image.tcl,$(1)_image)
 
 $(1): $(BUILD_DIR)/$(1)/final/final.gds
+
+# List the masks that the revision changes from the base
+$(1)-masks: $(BUILD_DIR)/$(1)/final/final.gds
+	$$(call run_step,$(KLAYOUT) -r flow/mask_diff.py -rd base=$(FINAL_GDS) -rd changed=$$< \
+	  -rd report=$(BUILD_DIR)/$(1)/reports/masks.rpt,$(1)_masks)
 
 # Write the revision's hand-off views from its final layout
 $(1)-views: $(BUILD_DIR)/$(1)/final/final.gds
