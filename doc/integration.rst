@@ -11,7 +11,11 @@ Revisions
 The block comes in three revisions with the same ports, pins, outline,
 macros, power grid and clock tree. eco1 and eco2 are each the base with one
 change order, built as an ECO on the routed base layout, so eco2 does not
-hold change order 1.
+hold change order 1. eco1 is a metal-only change on the base's spare
+cells: its cells, fill and front-end layers are the base's, and of the
+masks only Via1 to Metal5 differ, so it can follow base wafers that have
+been held before the metal layers. eco2 is an all-layer change for a
+later stepping.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +80,22 @@ corner on the bench's workload):
 eco1's workload reports in 464 cycles because its first path is found by
 the two-tap rule. The die, core, macros, pins and power grid are the same
 in all three.
+
+Spare cells
+-----------
+
+From release 1.1 the base carries 1,724 spare cells in 78 clusters: a
+grid of 76 clusters over the whole core, no standard cell farther than
+200 um from one, and two larger clusters at the crossing test and the
+status register (specification, section Spare cells). Each grid cluster
+holds NAND2, NOR2, inverters and buffers of drive 1 and 4, AOI21, OAI21,
+AOI22, MUX2, XOR2, NAND3, a delay cell, an antenna diode, tie cells and two
+scan flops on clock leaves and in the chains. A later metal fix is made
+the way ``flow/eco1.tcl`` makes change order 1: map the new logic onto
+those masters, connect unused spares by metal alone, and route only the
+touched nets. ``make check-spares`` reports the spares by master and
+cluster, which of them a revision uses, and the reach of the plan on any
+layout.
 
 Views
 -----

@@ -125,6 +125,15 @@ cover what it does not:
    * - Four-state simulation of the final netlist from X through the minimum
        resets, with a self-test on an APB domain that never resets
      - ``make xcheck xcheck-selftest``
+   * - Spare plan on a layout: every planned cluster and cell, spares by
+       master and cluster, tied inputs and open outputs of unused spares,
+       spare flops on their clocks and chains, the farthest cell from a
+       cluster and, for each clock, the farthest flop from a spare flop of
+       that clock; with a self-test on a removed cluster, a flop on the
+       wrong clock and a north gap without ``corr_clk`` spares
+     - ``make check-spares check-spares-selftest``
+   * - Shift-mode slack and slew of the scan enable network (a report)
+     - ``make scan-enable-report``
 
 Known weaknesses
 ----------------
@@ -147,3 +156,13 @@ mutant of the default draw falls in the new logic of either revision; the
 directed runs were seen to fail on hand-made faults of it (a partner
 across a group stuck, a rescan start without its step back, a flag that
 is not sticky, ignores Q or one lane, raises ``irq`` or is not reset).
+
+The spare check's self-test fails on a missing cluster, a flop on the
+wrong clock and a clock with no spare flop, but no broken layout in it has
+a flop beyond reach of an existing spare of its clock, or a spare diode
+left open; the first was seen to fail only on an earlier layout whose gap
+clusters had been pushed out (run r11), the second only by hand. Change
+order 1's timing on spares rests on a margin that the base flow repairs
+into the paths through the crossing test, and on spare buffers beside
+four of the eight crossing outputs, since only those four had one within
+40 um (run r12).
