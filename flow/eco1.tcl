@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] eco.tcl]
 eco_read_base
-set spare_buffer_reach 40.0
+set spare_buffer_reach 60.0
 eco_find_blocked_spares $metal_only_held_layers
 global_route -start_incremental
 

@@ -1,6 +1,7 @@
 # Change order 2: sticky accumulator-saturation flag
 
 source [file join [file dirname [info script]] eco.tcl]
+set lane_repeater sg13g2_buf_8
 eco_read_base
 remove_fillers
 global_route -start_incremental
@@ -119,6 +120,33 @@ foreach driver [lsort -unique $old_drivers] {
 # Add the new logic, on spares of the status group where they serve
 set cone [eco_read_cone $::env(CONE_NETLIST)]
 eco_add_cone $cone $port_nets status_register $spare_reach
+
+# Drive each lane's saturation to the status group from a buffer at the lane
+# The lane's register is a spare flop of the status group, 1.3 to 1.6 mm
+# away, and repair may not reconnect the pins of a spare while base cells
+# are held, so the long wire gets its driver here.
+for {set lane 0} {$lane < 4} {incr lane} {
+  set net [dict get $port_nets "lane_saturated_next\[$lane\]"]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: lane $lane saturation has no driver"
+  }
+  lassign [eco_centre $driver] x y
+  set master [[ord::get_db] findMaster $lane_repeater]
+  set repeater [odb::dbInst_create $block $master eco2_lane${lane}_repeater]
+  eco_set_location $repeater $x $y
+  lappend eco_new_cells $repeater
+  set far_net [odb::dbNet_create $block eco2_lane${lane}_saturated_far]
+  eco_move_loads $net $far_net {}
+  eco_connect $repeater A $net
+  eco_connect $repeater X $far_net
+  puts "eco: lane $lane saturation driven by [$repeater getName] at ([format %.1f $x], [format %.1f $y])"
+}
 eco_legalize
 puts "eco: [llength $eco_new_cells] new cells, [llength $eco_spares_used] spares used"
 

@@ -94,9 +94,12 @@ repair_antennas_with_ports
 check_placement
 
 # Repair timing on the global routes
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance
+# that the flow estimates, so loads are held 12% under their limit.
+set routed_cap_margin 12
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $routed_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
@@ -138,7 +141,7 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
 
   set before [cell_places]
   global_route -start_incremental
-  repair_design
+  repair_design -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
