@@ -345,9 +345,9 @@ that a metal fix changes.
      - medium
      - Inverted copies serve, through spare inverters of the crossing test
        cluster, which was sized for 17 more inverters. The flow repairs
-       the paths through the crossing test to 0.75 ns under the period, and
-       the ECO puts a spare buffer beside each crossing output that has one
-       within 40 um, so that the AND gates on spares fit.
+       the paths through the crossing test to 1 ns under the period, and
+       the ECO puts a spare buffer of drive 4 beside each crossing output
+       that has one within 60 um, so that the AND gates on spares fit.
      - Sign-off ``slack`` on eco1 (run r12).
    * - P4
      - The spares held no antenna diode, the change may add no cell, and

@@ -738,9 +738,10 @@ for its timing:
      - 74 gates: 28 inverters, 12 NAND2, 12 NOR2, 9 OAI21, 7 AOI21,
        5 AOI22, 1 NAND3; and 17 inverters that restore the polarity of
        threshold bits taken from inverted copies
-     - 139 mapped gates plus 4 buffers of each drive, 2 strong inverters,
-       6 delay cells, 2 MUX2, 2 XOR2, 2 antenna diodes, 12 tie cells and
-       2 ``core_clk`` flops (175)
+     - 139 mapped gates plus 4 buffers of drive 1 and 8 of drive 4 (one
+       for each crossing output), 2 strong inverters, 6 delay cells, 2 MUX2,
+       2 XOR2, 2 antenna diodes, 12 tie cells and 2 ``core_clk`` flops
+       (179)
    * - ``status_register`` (change order 2)
      - 39 gates: 18 NOR2, 9 inverters, 5 NAND3, 4 AOI21, 2 NAND2, 1 OAI21,
        and five flops
@@ -753,8 +754,8 @@ Each tie-low cell serves at most 16 gates, so that no tie net runs far.
 Totals
 ~~~~~~
 
-The plan adds 1,724 cells (76 grid clusters of 19 and 18 more delay cells
-on the channel rows, and 175 and 87 in the two change clusters), about 2.2%
+The plan adds 1,728 cells (76 grid clusters of 19 and 18 more delay cells
+on the channel rows, and 179 and 87 in the two change clusters), about 2.2%
 of the cells of the placed base. Their area and their effect on
 utilization, timing and power are measured on the layout and given in the
 run record of release 1.1. The spares are placed before timing repair and
@@ -873,10 +874,11 @@ in different ways, since they go on different masks:
   inverse. The gates first take the spares nearest the crossing test, and
   each then trades with an unused spare of its master within 60 um that
   lies nearer the pins it connects. Timing is repaired only with spare
-  buffers, inverters and delay cells and by rewiring: a spare buffer is put
-  beside each crossing output that has one within 40 um. The base flow
-  repairs every path through the crossing test to 0.75 ns under the
-  period, which leaves room for the AND gates. The touched nets are routed on Metal2 to Metal4 while every
+  buffers, inverters and delay cells and by rewiring: a spare buffer of
+  drive 4 is put beside each crossing output that has one within 60 um. No
+  tapped copy may pass the fanout limit of 8. The base flow repairs every
+  path through the crossing test to 1 ns under the period, which leaves
+  room for the AND gates and their wires. The touched nets are routed on Metal2 to Metal4 while every
   other wire is held as it is, so Via4, Metal5 and the grid's TopVia1,
   TopMetal1, TopVia2 and TopMetal2 do not change.
 * Change order 2 belongs to the next stepping, whose masks are all new, so

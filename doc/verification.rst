@@ -164,5 +164,4 @@ left open; the first was seen to fail only on an earlier layout whose gap
 clusters had been pushed out (run r11), the second only by hand. Change
 order 1's timing on spares rests on a margin that the base flow repairs
 into the paths through the crossing test, and on spare buffers beside
-four of the eight crossing outputs, since only those four had one within
-40 um (run r12).
+those crossing outputs that have one within 60 um (run r12).

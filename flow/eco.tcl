@@ -18,6 +18,9 @@ set eco_layers_after {}
 # Reach of a spare cell, in um from where the new logic belongs
 set spare_reach 60.0
 
+# Fanout limit of the cells
+set eco_max_fanout 8
+
 # Layers of a metal-only change
 # A change on spares is routed below Via4, and every wire on Via4 and above
 # is held, so that Via4, Metal5 and the grid keep their masks.
@@ -121,7 +124,8 @@ proc eco_nearest_copy {net x y} {
 # Give back the copy of a signal to tap nearest a point, of either polarity
 # Like eco_nearest_copy, but a copy of the inverse serves too, and a copy with
 # a wire on one of the held layers is taken only where no other reaches
-# near. Gives back the net and whether it carries the inverse.
+# near. A copy whose driver is at the fanout limit is never taken. Gives back
+# the net and whether it carries the inverse.
 proc eco_nearest_tap {net x y held_layers} {
   set best {}
   set best_distance 1e30
@@ -136,6 +140,11 @@ proc eco_nearest_tap {net x y held_layers} {
       continue
     }
     dict set seen [$current getName] 1
+    set loads 0
+    foreach iterm [$current getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    set full [expr {$loads >= $::eco_max_fanout}]
     set on_held 0
     if {[$current getWire] ne "NULL"} {
       foreach layer [eco_wire_layers [$current getWire]] {
@@ -148,11 +157,11 @@ proc eco_nearest_tap {net x y held_layers} {
       set inst [$iterm getInst]
       lassign [eco_centre $inst] pin_x pin_y
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y) + ($inverted ? 1.0 : 0.0)}]
-      if {!$on_held && $distance < $best_distance} {
+      if {!$full && !$on_held && $distance < $best_distance} {
         set best [list $current $inverted]
         set best_distance $distance
       }
-      if {$on_held && $distance < $best_held_distance} {
+      if {!$full && $on_held && $distance < $best_held_distance} {
         set best_held [list $current $inverted]
         set best_held_distance $distance
       }
@@ -170,6 +179,9 @@ proc eco_nearest_tap {net x y held_layers} {
   }
   if {$best ne "" && $best_distance <= $best_held_distance + $::spare_reach} {
     return $best
+  }
+  if {$best_held eq ""} {
+    error "eco: no copy of [$net getName] with a free load"
   }
   return $best_held
 }

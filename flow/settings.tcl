@@ -161,10 +161,11 @@ set tie_low_cell {sg13g2_tielo L_LO}
 set tie_high_cell {sg13g2_tiehi L_HI}
 
 # Cells where change order 1 joins the design
-# Its AND gates on spares add about 0.5 ns after the crossing test, so the
-# flow repairs the paths through the test's outputs to a margin of 0.75 ns.
+# Its AND gates on spares add about 0.5 ns after the crossing test, and the
+# wires to the spares up to 0.4 ns more, so the flow repairs the paths
+# through the test's outputs to a margin of 1 ns.
 set eco_join_pattern *u_crossing_test*
-set eco_join_margin 0.75
+set eco_join_margin 1.0
 
 # Clusters of the pending changes
 # Each holds its change's logic as mapped onto the spare masters alone, half
@@ -183,7 +184,7 @@ set spare_targets {
     sg13g2_a22oi_1 8
     sg13g2_nand3_1 2
     sg13g2_buf_1 4
-    sg13g2_buf_4 4
+    sg13g2_buf_4 8
     sg13g2_inv_4 2
     sg13g2_dlygate4sd3_1 6
     sg13g2_mux2_1 2
