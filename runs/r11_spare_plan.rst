@@ -6,7 +6,8 @@ section Spare cells) and makes change order 1 a metal-only ECO on them.
 This run is the series of base layouts and ECO trials that decided the
 plan, each built with ``make finish`` and ``make eco1`` at 8 threads
 (6 for b16) in its own build folder, from the files of commits f352bfe to
-c857e1c. Slack here is the flow's own figure (slow corner, with its extra
+d99cd94. A rehearsal of the release run on the files of commit 7b7bb1d
+belongs to it too. Slack here is the flow's own figure (slow corner, with its extra
 wire derate), not the sign-off's.
 
 Layouts
@@ -73,6 +74,20 @@ Layouts
      - 55.32%
      - +0.111 / +0.106
      - 
+   * - b17
+     - Routed loads held 12% under their limit
+     - 1,724
+     - 76,773
+     - 55.14%
+     - +0.100 / +0.110
+     - 
+   * - b18
+     - Margin 1 ns, eight drive-4 buffers in the crossing test cluster
+     - 1,728
+     - 75,765
+     - 54.48%
+     - +0.100 / +0.103
+     - 
 
 The placed cell count moves by up to 4,000 between layouts whose only
 difference is a few spare cells or a repair margin. The placement repair
@@ -137,7 +152,39 @@ the base had met by about 0.1 ns:
      - 
 
 Four of the eight crossing outputs found a spare ``sg13g2_buf_4`` within
-40 um. Every trial routed with 0 router markers and 0 antenna faults.
+40 um. The rehearsal of the release on the files of commit 7b7bb1d, the
+same layout, then stopped at the base's sign-off:
+
+::
+
+  FAIL  electrical   17 of 19 items passed, 261 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer1935/X 303.6 fF (at most 300)
+
+The sign-off extracts the slow corner at 1.12 times the nominal
+capacitance, which the flow's repair did not allow for. Routed repair now
+holds loads 12% under their limit (b17). On b17 the eco1 sign-off found
+the taps' fanout:
+
+::
+
+  fail fanout/shift/slow_1p08V_125C: 14 pins over; worst rebuffer3397/Y 9 (at most 8), u_search.u_edge_scan.u_crossing_test._303_/X 9 (at most 8)
+
+since a tap had been taken from copies that already drove eight pins. No
+copy at the fanout limit is tapped now, which left nine tapped nets with
+Metal5 wires, and the sign-off's setup slack was -0.009 ns, with only two
+crossing outputs buffered (the crossing test cluster held four drive-4
+buffers, two of them under held wires). A drive-1 buffer in their place
+made it worse (-0.280 ns, flow). b18 repairs the paths through the
+crossing test to 1 ns and holds eight drive-4 buffers there; six outputs
+found one within 60 um, and the flow extracts eco1 at +0.100 ns.
+
+eco2 on b17 stalled at -2.184 ns after three rounds of repair: the long
+wire from each lane to its register in the status group could not be
+buffered, since repair may not reconnect a pin of a held spare flop. A
+drive-8 buffer now drives each lane's wire from the lane, and eco2 reaches
++0.100 ns on b17 and +0.057 ns on b18 (flow).
+
+Every trial routed with 0 router markers and 0 antenna faults.
 
 Scan enable
 -----------
@@ -157,8 +204,12 @@ on b15 (hold 0.040 ns worst over both modes, setup 0.190 ns).
 6,054 scan enable pins, setup slack +17.178 ns (slow), hold slack
 +0.264 ns (slow) and +0.113 ns (fast), and a worst slew of 1.054 ns.
 
+On b18 the network has 1,185 nets and 6,054 scan enable pins, setup slack
++15.466 ns (slow), hold slack +0.851 ns (slow) and +0.305 ns (fast), and a
+worst slew of 0.884 ns.
+
 Not run here
 ------------
 
-No full sign-off ran on these layouts; release 1.1 (run r12) is the full
-run. eco2 was built once on b14 (flow's slack +0.098 / +0.104).
+Besides the rehearsal and the sign-off groups named above, no full
+sign-off ran on these layouts; release 1.1 (run r12) is the full run.
