@@ -25,23 +25,25 @@ later stepping.
      - Layout against the base
    * - base
      - The frozen RTL. ``STATUS`` bit 11 reads 0
-     - The base layout (runs r08 and r10)
+     - The base layout with the spare plan (run r12)
    * - eco1
      - ``CROSSING_TAP`` and the search follow the two-tap rule; a CIR
        whose only taps above the threshold stand alone reports no first path
-     - 64 cells added, none resized or moved, 171 nets routed again (run r10)
+     - No cell added, resized, moved or removed; 93 spares connected, 172
+       nets routed again; masks Via1 to Metal5 changed (run r12)
    * - eco2
      - ``STATUS`` bit 11 is ``SATURATED``, cleared by writing 1; no new
        interrupt
-     - 38 cells added, none resized or moved, 116 nets routed again (run r10)
+     - 35 cells added, none resized or moved, 162 nets routed again; five
+       spare flops used (run r12)
 
 All three read the same ``ID``. If your software must tell them apart, take
 the revision from the chip's own identification. The timing at the ports
-is the base's to within the figures of run r10, so the port budgets below
+is the base's to within the figures of run r12, so the port budgets below
 hold for every revision.
 
-Each revision gave ``SIGNOFF PASS`` with the release bars in run r10 (a
-clean checkout of commit 05ad6bf). Its figures, from the sign-off's report
+Each revision gave ``SIGNOFF PASS`` with the release bars in run r12 (a
+clean checkout of commit 23aac22). Its figures, from the sign-off's report
 of that run (slack in ns, worst over both modes; power at the typical
 corner on the bench's workload):
 
@@ -53,25 +55,25 @@ corner on the bench's workload):
      - eco1
      - eco2
    * - Setup slack, slow corner
-     - +0.184
-     - +0.183
-     - +0.181
+     - +0.195
+     - +0.192
+     - +0.097
    * - Hold slack, fast corner
-     - +0.126
-     - +0.126
-     - +0.126
+     - +0.089
+     - +0.089
+     - +0.089
    * - Power (mW)
-     - 34.132
-     - 34.144
-     - 34.144
+     - 36.182
+     - 36.195
+     - 36.194
    * - Static IR drop, worst rail
-     - 0.34%
-     - 0.34%
-     - 0.34%
+     - 0.33%
+     - 0.33%
+     - 0.33%
    * - Placed cells
-     - 72,469
-     - 72,533
-     - 72,507
+     - 75,757
+     - 75,757
+     - 75,792
    * - Report cycles of the bench's workload
      - 468
      - 464
@@ -191,7 +193,10 @@ Test
 
 There are 16 scan chains: 0 to 11 on ``core_clk``, 12 to 14 on
 ``corr_clk`` and 15 on ``apb_pclk``. ``scan_en`` is also the test enable of
-every clock gate. ``test_mode`` routes the reset ports around the reset
-synchronizers, so that the resets are controllable during test. The
+every clock gate, and its network is timed in shift mode against the
+shift port budget at each clock, so you may switch it between shift and
+capture at the shift rate. ``test_mode`` routes the reset ports around the
+reset synchronizers, so that the resets are controllable during test; it
+is timed as a constant, so hold it for a whole test. The
 SRAMs' built-in self-test ports are tied inactive inside the block and are
 not reachable.

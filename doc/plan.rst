@@ -755,7 +755,7 @@ Totals
 ~~~~~~
 
 The plan adds 1,728 cells (76 grid clusters of 19 and 18 more delay cells
-on the channel rows, and 179 and 87 in the two change clusters), about 2.2%
+on the channel rows, and 179 and 87 in the two change clusters), about 2.3%
 of the cells of the placed base. Their area and their effect on
 utilization, timing and power are measured on the layout and given in the
 run record of release 1.1. The spares are placed before timing repair and
@@ -939,8 +939,9 @@ the threshold register through one comparison and one AND gate into the
 scan's stop and earliest-crossing logic. The comparison of tap 8 has the
 same depth as the other eight, so the AND gate adds about one gate delay
 to paths that exist in the base. The new paths of eco2 run from each lane's
-adder, through an OR and a wire to its saturation register in the status
-group, and from the APB bridge's held request, the saturation registers
+adder, through an OR and a wire of 1.3 to 1.6 mm, driven by a buffer of
+drive 8 at the lane, to its saturation register in the status group, and
+from the APB bridge's held request, the saturation registers
 and the flag through a few gates into the flag and the response register,
 each in one ``core_clk`` cycle; the held request and response are the bridge's own
 crossing, which the synchronized request and acknowledge qualify, as in

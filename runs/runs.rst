@@ -124,5 +124,30 @@ run has a record beside this table.
      - 46.05%
      - 2,276 x 1,138
 
+   * - r11
+     - f352bfe to d99cd94
+     - spare plan and metal-only eco1: layouts b11 to b18, ECO trials,
+       rehearsal of the release
+     - +0.100 / eco1 +0.100 (flow, b18)
+     - 0
+     - +0.103 (flow, b18)
+     - 0
+     - 0
+     - 75,765 placed (b18)
+     - 46.05%
+     - 2,276 x 1,138
+   * - r12
+     - 23aac22 (clean checkout)
+     - release 1.1: GDS, both ECOs, SIGNOFF PASS with the release bars
+       (base, eco1, eco2)
+     - +0.195 / +0.192 / +0.097 (sign-off)
+     - 0
+     - +0.291 / +0.089, +0.291 / +0.089, +0.291 / +0.089 (sign-off)
+     - 0
+     - 0
+     - 75,757 / 75,757 / 75,792 placed
+     - 46.05%
+     - 2,276 x 1,138
+
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout.
