@@ -104,3 +104,8 @@ max = 1100
 [[goal]]
 figure = "die_area_um2"
 max = 2590088
+
+# Workload power from release 1.2, a fifth below release 1.1's 36.18 mW
+[[goal]]
+figure = "power_mw"
+max = 28.9
