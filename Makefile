@@ -328,6 +328,8 @@ clean:
 include ci.mk
 include spares.mk
 include tools/netsim.mk
+include tools/activity.mk
+include power.mk
 include eco.mk
 include tools/eco_equiv.mk
 
