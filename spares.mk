@@ -13,8 +13,9 @@ check-spares: $(SPARES_DB) $(SPARES_SCRIPTS)
 	$(call run_step,env STAGE=$(SPARES_STAGE) STAGE_DB=$(SPARES_DB) $(PNR) flow/check_spares.tcl,check_spares_$(SPARES_STAGE))
 
 # Run the spare check on one broken layout and require it to fail
-# Each layout comes with the line that the check must print for it. The
-# reports go to the self-test's own folder.
+# Each layout comes with the lines that the check must print for it, one
+# pattern a line, and every one of them must match. The reports go to the
+# self-test's own folder.
 define spares_broken_run
 	@test -s $(SPARES_SELFTEST_DIR)/$(1).expect || { echo "check-spares-selftest: FAIL, no $(1).expect"; exit 1; }
 	@status=0; \
@@ -27,14 +28,17 @@ define spares_broken_run
 	if ! tail -n 1 $(SPARES_SELFTEST_DIR)/$(1).log | grep -q '^spares: FAIL, '; then \
 	  echo "check-spares-selftest: FAIL, the check on $(1).odb stopped without its verdict"; exit 1; \
 	fi; \
-	if ! grep -qEf $(SPARES_SELFTEST_DIR)/$(1).expect $(SPARES_SELFTEST_DIR)/$(1).log; then \
-	  echo "check-spares-selftest: FAIL, the check on $(1).odb did not print $$(cat $(SPARES_SELFTEST_DIR)/$(1).expect)"; exit 1; \
-	fi; \
+	while IFS= read -r pattern || [ -n "$$pattern" ]; do \
+	  if ! grep -qE -e "$$pattern" $(SPARES_SELFTEST_DIR)/$(1).log; then \
+	    echo "check-spares-selftest: FAIL, the check on $(1).odb did not print $$pattern"; exit 1; \
+	  fi; \
+	done < $(SPARES_SELFTEST_DIR)/$(1).expect; \
 	echo "check-spares-selftest: $(1).odb failed with "$$(grep -Ef $(SPARES_SELFTEST_DIR)/$(1).expect $(SPARES_SELFTEST_DIR)/$(1).log | head -n 1 | sed "s/^ *//")" (exit $$status)"
 endef
 
 # Require the spare check to fail on a removed cluster, on a flop moved to
-# another clock and on the north corr_clk spare flops moved to core_clk
+# another clock, on the north corr_clk spare flops moved to core_clk and on
+# one flop moved out of reach of its clock's spare flops
 check-spares-selftest: $(SPARES_DB) $(SPARES_SCRIPTS) flow/spares_selftest.tcl
 	@rm -rf $(SPARES_SELFTEST_DIR)
 	@mkdir -p $(SPARES_SELFTEST_DIR)
@@ -49,4 +53,5 @@ check-spares-selftest: $(SPARES_DB) $(SPARES_SCRIPTS) flow/spares_selftest.tcl
 	fi
 	$(call spares_broken_run,wrong_clock)
 	$(call spares_broken_run,north_clock)
-	@echo "check-spares-selftest: pass, the check failed on all three broken layouts"
+	$(call spares_broken_run,beyond_reach)
+	@echo "check-spares-selftest: pass, the check failed on all four broken layouts"
