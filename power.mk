@@ -15,4 +15,4 @@ power-table: workload-vcd
 	done
 	python3 flow/power_table.py --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
 	  --netlist $(POWER_SIGNOFF_DIR)/layout/final.v --liberty $(POWER_LIBERTY) \
-	  --vcd $(ACTIVITY_VCD) --activity-log $(POWER_SIGNOFF_DIR)/activity/run.log --csv $(POWER_TABLE) --registers $(ACTIVITY_DIR)/registers.csv
+	  --def $(POWER_SIGNOFF_DIR)/layout/final.def --vcd $(ACTIVITY_VCD) --activity-log $(POWER_SIGNOFF_DIR)/activity/run.log --csv $(POWER_TABLE) --registers $(ACTIVITY_DIR)/registers.csv

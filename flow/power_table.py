@@ -54,6 +54,7 @@ def parse_args():
     parser.add_argument("--scope", default="cir_top_tb.dut", help="the design's scope in the VCD")
     parser.add_argument("--csv", required=True, help="table by register group")
     parser.add_argument("--registers", help="table by register")
+    parser.add_argument("--def", dest="def_file", help="sign-off's layout/final.def, for the clock tree's figures")
     return parser.parse_args()
 
 
@@ -197,6 +198,59 @@ def read_vcd(path, scope, wanted, clocks):
     return changes, edges, set(full for names in codes.values() for full in names)
 
 
+# Read the placed cells' centres from a DEF, in microns
+def read_places(path, instances):
+    places = {}
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for found in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        name = found.group(1).replace("\\", "")
+        if name in instances:
+            places[name] = (int(found.group(3)) / units, int(found.group(4)) / units)
+    if len(places) < len(instances) // 2:
+        fail(f"only {len(places)} placed cells in {path}")
+    return places
+
+
+def tree_figures(instances, loads, tree_cells, sink_clock, places):
+    """Print the clock trees' buffers, their fanout, and how far each gate lies from its flops."""
+    for port in CLOCK_PORTS:
+        cells = [name for name, root in tree_cells.items() if root == port]
+        masters = collections.Counter(instances[name][0] for name in cells if instances[name][0] != GATE_CELL)
+        leaves = []
+        for name in cells:
+            if instances[name][0] == GATE_CELL:
+                continue
+            pins = instances[name][1]
+            out = pins.get("X") or pins.get("Y")
+            sinks = [load for load, pin in loads.get(out, []) if load in sink_clock]
+            if sinks:
+                leaves.append(len(sinks))
+        sizes = ", ".join(f"{count} {master.replace('sg13g2_', '')}" for master, count in sorted(masters.items()))
+        average = sum(leaves) / len(leaves) if leaves else 0.0
+        print(f"power_table: tree {port}: {sum(masters.values())} buffers ({sizes}), "
+              f"{len(leaves)} drive sinks, {average:.1f} sinks each on average, at most {max(leaves, default=0)}")
+    for name, root in sorted(tree_cells.items()):
+        if instances[name][0] != GATE_CELL:
+            continue
+        sinks = []
+        stack = [instances[name][1]["GCLK"]]
+        while stack:
+            net = stack.pop()
+            for load, pin in loads.get(net, []):
+                if load in sink_clock:
+                    sinks.append(load)
+                elif load in tree_cells:
+                    pins = instances[load][1]
+                    stack.append(pins.get("X") or pins.get("Y") or pins.get("GCLK"))
+        if name not in places or not sinks:
+            fail(f"gate {name} has no place or no sink")
+        gate_x, gate_y = places[name]
+        distances = sorted(abs(places[sink][0] - gate_x) + abs(places[sink][1] - gate_y) for sink in sinks)
+        print(f"power_table: gate {name} on {root}: {len(sinks)} sinks, "
+              f"median {distances[len(distances) // 2]:.0f} um, farthest {distances[-1]:.0f} um")
+
+
 def main():
     args = parse_args()
     outputs = read_directions(args.liberty)
@@ -241,6 +295,9 @@ def main():
                     sink_clock[name] = port
                     sink_gate[name] = gate
                     sink_path[name] = path
+
+    if args.def_file:
+        tree_figures(instances, loads, tree_cells, sink_clock, read_places(args.def_file, instances))
 
     # Give every sink a group
     flops = {name: cell for name, (cell, pins) in instances.items() if FLOP.match(cell)}
