@@ -148,6 +148,18 @@ run has a record beside this table.
      - 75,757 / 75,757 / 75,792 placed
      - 46.05%
      - 2,276 x 1,138
+   * - r13
+     - eea1538, on the r12 sign-off reports
+     - power table of release 1.1 by register group (no layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
-r07 counts the cells of each unit and has no layout.
+r07 counts the cells of each unit and has no layout; run r13 shares the
+workload power of run r12 among the register groups.
