@@ -149,7 +149,7 @@ run has a record beside this table.
      - 46.05%
      - 2,276 x 1,138
    * - r13
-     - eea1538, on the r12 sign-off reports
+     - 01fc792, on the r12 sign-off reports
      - power table of release 1.1 by register group (no layout)
      -
      -
