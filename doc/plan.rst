@@ -553,9 +553,125 @@ tree has at most 8 sinks a buffer, since the cells' fanout limit is 8.
 Clock gates (``cir_clock_gate`` around ``sg13g2_slgcp_1``, test enable from
 ``scan_en``) stop the accumulator lanes' arithmetic when no beat is
 available, the fit and subtraction when no search runs, and the settings,
-template and gain registers between writes. The port A capture registers
-are clocked in every cycle after a port A read, whatever the lanes' gates
-do.
+template and gain registers between writes. From release 1.2 they also
+stop the register groups of the power plan below. The port A capture
+registers are clocked in every cycle after a port A read, whatever the
+lanes' gates do.
+
+Power plan
+~~~~~~~~~~
+
+Workload power is at most 28.9 mW at the typical corner, with the
+activity of the bench's workload case. That is a fifth below release
+1.1's 36.18 mW (36.18 x 0.8 = 28.94), with the same function, clock
+periods, outline and spare plan.
+
+In release 1.1 the flops and the clock tree drew 89% of the power, and
+five groups that load in under 1% of their cycles, or one FIFO entry in
+eight, drew 18.6 mW of it (run r13). Each of them gets a clock gate whose
+enable is the group's own load condition, or a superset of it taken from
+a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable
+     - Loads (r13)
+     - Power in 1.1 (mW)
+     - Expected saving (mW)
+   * - Report store
+     - 867
+     - 1
+     - ``commit`` (a record is written to the store)
+     - 0.08%
+     - 6.37
+     - 6.1
+   * - Ingest FIFO entries
+     - 648
+     - 8, one an entry
+     - ``push`` and the write pointer on that entry
+     - 21.3% (2.7% an entry)
+     - 5.53
+     - 4.9
+   * - Edge scan magnitudes
+     - 256 + 64
+     - 2
+     - ``token_valid[2]`` for the shift, ``pair_valid`` for the best pair
+     - 0.32%
+     - 2.42
+     - 2.3
+   * - Residual write data
+     - 256
+     - 4, one a bank
+     - the bank's write enable
+     - 0.83%
+     - 2.27
+     - 2.0
+   * - Residual read data
+     - 256
+     - 4, one a bank
+     - the bank was enabled at the previous edge (a new flop a bank)
+     - 0.63%
+     - 2.04
+     - 1.9
+
+The saving of a group is its flops' power and nine tenths of its share
+of the tree, less the share of cycles in which its gate is open. The
+tenth that stays covers the tree up to the gates. Together they should
+bring the block to about 19 mW. The rest of the groups stay as they are:
+the pass-through stages load in every cycle, and no other group draws
+more than 1.2 mW.
+
+The FIFO entries' register loses its enable multiplexer, since each
+entry's gate opens only for a write to it. The other groups keep their
+load enables, so a group behind an open gate still holds its value. The
+residual read registers capture the bank outputs only in the cycle after
+a bank access. The bank holds its output between accesses, so they hold
+the same value as a capture in every cycle would, except before the
+first access after reset, when they keep zero. Each gate whose registers
+have a reset is also open while the unit's reset is asserted, as the fit
+gate is, so that a two-state simulation that starts in reset still loads
+the reset values.
+
+The cost is 19 gates and 4 flops, about 840 um2, against about
+11,700 um2 of the FIFO's 648 two-input multiplexers, which go. Every enable but the FIFO's comes from a register in the
+same unit. The FIFO's comes from ``corr_valid``, which arrives 3.6 ns into
+the 8.012 ns ``corr_clk`` period, through the accept logic and the entry
+decode, and must reach the gate before the gate's own clock, which is
+earlier than the entries' by the gated tree's insertion delay (about
+0.4 ns). That leaves about 3.5 ns at the slow corner for a few gates and
+the wire from the north pins. The tree builder balances each gated branch
+against the free ones, with the skew limits unchanged. A gate costs
+about as much power as a flop while its clock runs, so the groups get one
+gate each, except the FIFO entries and the residual banks, whose enables
+differ by entry and bank.
+
+Considered and not done:
+
+- Spare flops behind one gate a cluster, with the enable tied low, would
+  save about 1.5 mW of the spare flops' 1.62 mW for 78 gates. An ECO that
+  takes a spare flop would then also move its gate's enable from the
+  cluster's tie-low cell to its tie-high cell, which is a change on the
+  metal masks alone, so change order 1's method would stand. The spare
+  flop's clock would then arrive later than the base leaves by the
+  gate's delay. The target is met without it, and it would add a gate
+  with two sinks to each of 78 clusters and a step to every ECO that takes
+  a flop, so release 1.2 leaves the spare flops as they are.
+- The clock tree itself has 845 buffers on ``core_clk`` (559 of them
+  drive 4, 184 drive 8, 53 drive 16), at 7.2 sinks a leaf buffer against
+  the limit of 8, and draws 5.08 mW in its cells and 6.25 mW in its wires
+  and pins. The new gates move about 2,000 core and 650 correlator flops
+  behind gates, which takes their leaf buffers off the free-running tree,
+  so the tree is rebuilt with the same settings and judged from its new
+  figures. The 64 gates of the settings, template and gain registers
+  cost 0.54 mW for registers that load in 0.24% of cycles, but merging
+  them would add load-enable logic to 640 flops for about 0.4 mW, so they
+  stay.
+- Operand isolation. The logic draws 2.24 mW, no group's logic more than
+  0.36 mW, and no block toggles without use, so none is added.
 
 Every flop is a scan flop. Chains are formed per clock domain, so no
 lockup latch is needed: chains 0 to 11 on ``core_clk``, 12 to 14 on
