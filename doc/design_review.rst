@@ -411,3 +411,90 @@ that a metal fix changes.
      - Not changed: eco2 is an all-layer change, and its repair buffers the
        wire.
      - Sign-off ``slack`` on eco2 (run r12).
+
+Power plan
+----------
+
+The power plan of release 1.2 (specification, section Power, clocks and
+test) was reviewed by a reviewer who had no part in it, against the
+statement of work, the specification, the interface document, run r13 and
+the release 1.1 RTL and flow scripts. The reviewer worked a gate closed
+in a cycle in which its group must load, each gate's enable at and after
+each reset and in scan shift and capture, registers of crossings and
+handshakes behind a gate, the FIFO's write side on ``corr_clk``, an APB
+read of a register behind a closed gate, and hold on the gated leaves at
+the fast corner. Those cases hold, except as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The clock tree stage walks up from each SRAM's capture registers to
+       the free tree through buffers' ``A`` pins. The residual read
+       registers now sit behind gates, which have no ``A`` pin, so the stage
+       stops with a Tcl error on all four residual banks.
+     - high
+     - The walk passes a gate by its ``CLK`` pin, so the macro clock pins
+       hang on the free tree above the gate (specification, section Power,
+       clocks and test). Seen on the first 1.2 layout.
+     - ``make cts``, and the macro clock lead of at least 0.1 ns at both
+       corners in the stage's report (run r14).
+   * - Q2
+     - The plan said that every enable but the FIFO's came from a register
+       in the same unit. The residual write data's enable is the write
+       request at the store's input, decoded in the search control, and
+       the store's ``commit`` is decoded from other units' registers.
+       Gating the write data on the store's own ``bank_write`` register,
+       one cycle late, would write a stale word on every copy write.
+     - medium
+     - The RTL gates on the request and on ``commit``. The plan names each
+       enable and budgets the paths against the gate's early clock.
+     - Bench ``workload`` and ``long`` (a wrong copy changes the
+       records); sign-off ``slack`` on the gates' enable pins.
+   * - Q3
+     - The FIFO saving left out the entries' data pins, which see every
+       change of ``corr_data`` once their enable logic is gone (0.2 to
+       0.8 mW), and the plan did not subtract the running cost of the new
+       gates and flops (about 0.25 mW).
+     - low
+     - The plan gives its savings as upper bounds and expects about
+       20 mW.
+     - Sign-off ``power`` and the power table of base 1.2 (run r14).
+   * - Q4
+     - The plan said that no other group drew more than 1.2 mW, but the
+       spare flops (1.62), the macros (1.58) and the accumulator lanes
+       (1.44) do.
+     - low
+     - Text corrected: the lanes are gated already, the macros have no
+       gate of their own and the spare flops are treated apart.
+     - None.
+   * - Q5
+     - The plan counted about 2,000 core flops behind the new gates (1,699)
+       and 11,700 um2 of multiplexers in the FIFO entries, which release
+       1.1 built from an ``a22oi_1`` and an ``inv_1`` a bit (about
+       10,600 um2).
+     - low
+     - Text corrected.
+     - Cell area of base 1.2 (run r14).
+   * - Q6
+     - Gating the spare flops was credited with 1.5 mW, without the running
+       cost of its 78 gates (about 0.8 mW), so the net saving is about
+       0.7 mW.
+     - low
+     - Text corrected; the option stays out.
+     - None.
+   * - Q7
+     - The residual channel fences held only the cells on the banks' nets,
+       so the new gates and the ``bank_accessed`` flops of the banks that
+       face a channel would be placed outside it, and each gated branch
+       would enter through the channel's mouth.
+     - low
+     - The residual channel patterns name each bank's gates and flop.
+     - Placement log of base 1.2: the fenced cell counts of the residual
+       channels.

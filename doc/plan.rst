@@ -547,7 +547,8 @@ Power, clocks and test
 ----------------------
 
 Each clock has its own tree. The core tree also drives the twelve macro
-clock pins, which must arrive no later than their capture registers. The
+clock pins, which must arrive no later than their capture registers. They
+hang on the free-running tree, above any gate of those registers. The
 tree has at most 8 sinks a buffer, since the cells' fanout limit is 8.
 
 Clock gates (``cir_clock_gate`` around ``sg13g2_slgcp_1``, test enable from
@@ -557,6 +558,11 @@ template and gain registers between writes. From release 1.2 they also
 stop the register groups of the power plan below. The port A capture
 registers are clocked in every cycle after a port A read, whatever the
 lanes' gates do.
+
+Every flop is a scan flop. Chains are formed per clock domain, so no
+lockup latch is needed: chains 0 to 11 on ``core_clk``, 12 to 14 on
+``corr_clk`` and 15 on ``apb_pclk``, stitched by location after global
+placement. No chain ends on a synchronizer's first stage.
 
 Power plan
 ~~~~~~~~~~
@@ -569,8 +575,7 @@ periods, outline and spare plan.
 In release 1.1 the flops and the clock tree drew 89% of the power, and
 five groups that load in under 1% of their cycles, or one FIFO entry in
 eight, drew 18.6 mW of it (run r13). Each of them gets a clock gate whose
-enable is the group's own load condition, or a superset of it taken from
-a register:
+enable is the group's own load condition, or a superset of it:
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +611,7 @@ a register:
    * - Residual write data
      - 256
      - 4, one a bank
-     - the bank's write enable
+     - the bank's write request at the store's input
      - 0.83%
      - 2.27
      - 2.0
@@ -620,10 +625,15 @@ a register:
 
 The saving of a group is its flops' power and nine tenths of its share
 of the tree, less the share of cycles in which its gate is open. The
-tenth that stays covers the tree up to the gates. Together they should
-bring the block to about 19 mW. The rest of the groups stay as they are:
-the pass-through stages load in every cycle, and no other group draws
-more than 1.2 mW.
+tenth that stays covers the tree up to the gates. These are upper
+bounds: the 19 gates and 4 new flops cost about 0.25 mW while their
+clocks run, and the FIFO entries' data pins, which lose their enable
+logic, see every change of ``corr_data`` while their gates are closed
+(0.2 to 0.8 mW, by how often the bus toggles). Together the five should
+bring the block to about 20 mW. The rest of the groups stay as they are:
+the pass-through stages load in every cycle, the accumulator lanes are
+gated already, the macros have no clock gate of their own, the spare
+flops are treated below, and no other group draws more than 1.2 mW.
 
 The FIFO entries' register loses its enable multiplexer, since each
 entry's gate opens only for a write to it. The other groups keep their
@@ -637,33 +647,41 @@ gate is, so that a two-state simulation that starts in reset still loads
 the reset values.
 
 The cost is 19 gates and 4 flops, about 840 um2, against about
-11,700 um2 of the FIFO's 648 two-input multiplexers, which go. Every enable but the FIFO's comes from a register in the
-same unit. The FIFO's comes from ``corr_valid``, which arrives 3.6 ns into
-the 8.012 ns ``corr_clk`` period, through the accept logic and the entry
-decode, and must reach the gate before the gate's own clock, which is
-earlier than the entries' by the gated tree's insertion delay (about
-0.4 ns). That leaves about 3.5 ns at the slow corner for a few gates and
-the wire from the north pins. The tree builder balances each gated branch
-against the free ones, with the skew limits unchanged. A gate costs
-about as much power as a flop while its clock runs, so the groups get one
-gate each, except the FIFO entries and the residual banks, whose enables
-differ by entry and bank.
+10,600 um2 of the FIFO entries' enable logic (an ``a22oi_1`` and an
+``inv_1`` a bit in release 1.1), which goes. The enables of the edge scan gates and the read-data gates
+come from registers in the same unit. The report store's ``commit`` and
+the residual write requests are decoded from registers of the search
+control and the subtraction, and the FIFO's enable comes from
+``corr_valid``, which arrives 3.6 ns into the 8.012 ns ``corr_clk``
+period, through the accept logic and the entry decode. Each enable must
+reach its gate before the gate's own clock, which is earlier than the
+gated registers' by the gated tree's insertion delay (about 0.4 ns).
+For the FIFO that leaves about 3.3 ns at the slow corner for a few gates
+and the wire from the north pins. The residual store's gates and its new
+flops join the fences of the residual channels during global placement,
+so that each gated branch starts beside its bank. The tree builder
+balances each gated branch against the free ones, with the skew limits
+unchanged. A gate costs about as much power as a flop while its clock
+runs, so the groups get one gate each, except the FIFO entries and the
+residual banks, whose enables differ by entry and bank.
 
 Considered and not done:
 
 - Spare flops behind one gate a cluster, with the enable tied low, would
-  save about 1.5 mW of the spare flops' 1.62 mW for 78 gates. An ECO that
-  takes a spare flop would then also move its gate's enable from the
-  cluster's tie-low cell to its tie-high cell, which is a change on the
-  metal masks alone, so change order 1's method would stand. The spare
-  flop's clock would then arrive later than the base leaves by the
-  gate's delay. The target is met without it, and it would add a gate
-  with two sinks to each of 78 clusters and a step to every ECO that takes
-  a flop, so release 1.2 leaves the spare flops as they are.
+  save about 1.55 mW of the spare flops' 1.62 mW, but the 78 gates, whose
+  clocks run, give about 0.8 mW of it back, so the net saving is about
+  0.7 mW. An ECO that takes a spare flop would then also move its gate's
+  enable from the cluster's tie-low cell to its tie-high cell, which is a
+  change on the metal masks alone, so change order 1's method would
+  stand. The spare flop's clock would then arrive later than the base
+  leaves by the gate's delay. The target is met without it, and it would
+  add a gate with two sinks to each of 78 clusters and a step to every
+  ECO that takes a flop, so release 1.2 leaves the spare flops as they
+  are.
 - The clock tree itself has 845 buffers on ``core_clk`` (559 of them
   drive 4, 184 drive 8, 53 drive 16), at 7.2 sinks a leaf buffer against
   the limit of 8, and draws 5.08 mW in its cells and 6.25 mW in its wires
-  and pins. The new gates move about 2,000 core and 650 correlator flops
+  and pins. The new gates move about 1,700 core and 650 correlator flops
   behind gates, which takes their leaf buffers off the free-running tree,
   so the tree is rebuilt with the same settings and judged from its new
   figures. The 64 gates of the settings, template and gain registers
@@ -672,11 +690,6 @@ Considered and not done:
   stay.
 - Operand isolation. The logic draws 2.24 mW, no group's logic more than
   0.36 mW, and no block toggles without use, so none is added.
-
-Every flop is a scan flop. Chains are formed per clock domain, so no
-lockup latch is needed: chains 0 to 11 on ``core_clk``, 12 to 14 on
-``corr_clk`` and 15 on ``apb_pclk``, stitched by location after global
-placement. No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
