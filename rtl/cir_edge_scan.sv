@@ -2,6 +2,7 @@
 module cir_edge_scan (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [5:0]   start_group,
   input  logic [6:0]   window_groups,
@@ -118,7 +119,19 @@ module cir_edge_scan (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the magnitudes only while tokens arrive
+  // The enable is a register, so it reaches the gate early. It is open in
+  // reset for a two-state simulator, as the other gates are.
+  logic shift_clk;
+
+  cir_clock_gate u_shift_gate (
+    .clk        (clk),
+    .enable     (token_valid[2] || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_magnitude    <= '0;
       current_magnitude <= '0;
@@ -196,7 +209,17 @@ module cir_edge_scan (
   logic [3:0][15:0] best_magnitude;
   logic [3:0][2:0]  best_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the best pair only when a pair arrives
+  logic best_clk;
+
+  cir_clock_gate u_best_gate (
+    .clk        (clk),
+    .enable     (pair_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_magnitude <= '0;
       best_index     <= '0;

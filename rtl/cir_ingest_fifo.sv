@@ -3,6 +3,7 @@ module cir_ingest_fifo (
   input  logic        corr_clk,
   input  logic        write_rst_n,
   input  logic        drop_rst_n,
+  input  logic        scan_en,
   input  logic        corr_valid,
   input  logic [79:0] corr_data,
   input  logic        core_clk,
@@ -87,10 +88,24 @@ module cir_ingest_fifo (
   end
 
   // store the beat with its start flag
-  always_ff @(posedge corr_clk) begin
-    if (push) begin
-      entry[write_ptr[2:0]] <= {!taking, corr_data};
+  // Each entry has its own gate, which opens only for a write to that
+  // entry, so the entries need no load enable.
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    logic        entry_clk;
+    logic [80:0] word;
+
+    cir_clock_gate u_gate (
+      .clk        (corr_clk),
+      .enable     (push && write_ptr[2:0] == 3'(index)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {!taking, corr_data};
     end
+
+    assign entry[index] = word;
   end
 
   // Drop counter

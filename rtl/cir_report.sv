@@ -2,6 +2,7 @@
 module cir_report (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        record_write,
   input  logic [63:0] record_data,
@@ -51,6 +52,7 @@ module cir_report (
   // Store the records
   logic [50:0] store [RECORDS];
   logic [4:0]  stored_count;
+  logic        store_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,7 +64,17 @@ module cir_report (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the store only for a commit
+  // The gate is also open in reset, so that a two-state simulator that
+  // starts with the reset already low still loads the reset values.
+  cir_clock_gate u_store_gate (
+    .clk        (clk),
+    .enable     (commit || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < RECORDS; index++) begin
         store[index] <= '0;

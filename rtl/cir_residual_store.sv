@@ -2,6 +2,7 @@
 module cir_residual_store (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             read_enable,
   input  logic [5:0]       read_address,
   input  logic [3:0]       write_enable,
@@ -18,6 +19,7 @@ module cir_residual_store (
   logic [3:0][1:0]  bank_tap_mask;
   logic [3:0][63:0] bank_mask;
   logic [3:0][63:0] bank_dout;
+  logic [3:0]       bank_accessed;
 
   // Register each bank's access
   // Every macro input comes straight from a register, so a request reaches
@@ -27,7 +29,6 @@ module cir_residual_store (
       bank_enable   <= '0;
       bank_write    <= '0;
       bank_address  <= '0;
-      bank_data     <= '0;
       bank_tap_mask <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -36,8 +37,32 @@ module cir_residual_store (
         bank_address[bank]  <= write_enable[bank] ? write_address[bank] : read_address;
         bank_tap_mask[bank] <= write_tap_mask[bank];
       end
-      bank_data <= write_data;
     end
+  end
+
+  // Clock each bank's write data only for a write to it
+  // The gates are also open in reset, so that a two-state simulator that
+  // starts with the reset already low still loads the reset values.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_data
+    logic        data_clk;
+    logic [63:0] data;
+
+    cir_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write_enable[bank] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= write_data[bank];
+      end
+    end
+
+    assign bank_data[bank] = data;
   end
 
   // Spread each tap's mask over its 32 bits
@@ -86,14 +111,40 @@ module cir_residual_store (
     .dout(bank_dout[3])
   );
 
-  // Capture every cycle, straight from the pins, because the read data
-  // arrives late in the cycle
+  // Note the banks that the last edge enabled
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_data <= '0;
+      bank_accessed <= '0;
     end else begin
-      read_data <= bank_dout;
+      bank_accessed <= bank_enable;
     end
+  end
+
+  // Capture a bank's output in the cycle after its access
+  // The register takes the pins with no logic before it, because the read
+  // data arrives late in the cycle. A bank holds its output between
+  // accesses, so the register holds the value that a capture in every
+  // cycle would give.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_capture
+    logic        capture_clk;
+    logic [63:0] data;
+
+    cir_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (bank_accessed[bank] || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= bank_dout[bank];
+      end
+    end
+
+    assign read_data[64*bank +: 64] = data;
   end
 
 endmodule

@@ -263,6 +263,7 @@ module cir_search_control #(
   cir_residual_store u_residual_store (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (residual_read_enable),
     .read_address  (residual_read_address),
     .write_enable  (residual_write_enable),
@@ -287,6 +288,7 @@ module cir_search_control #(
   cir_edge_scan u_edge_scan (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (scan_start),
     .start_group  (scan_start_group),
     .window_groups(window_groups),
@@ -426,6 +428,7 @@ module cir_search_control #(
   cir_report u_report (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (state == IDLE && acc_done),
     .record_write   (record_write),
     .record_data    (record_data),

@@ -89,6 +89,7 @@ module cir_top #(
     .corr_clk    (corr_clk),
     .write_rst_n (fifo_write_rst_n),
     .drop_rst_n  (corr_rst_sync_n),
+    .scan_en     (scan_en),
     .corr_valid  (corr_valid),
     .corr_data   (corr_data),
     .core_clk    (core_clk),

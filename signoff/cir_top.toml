@@ -88,7 +88,7 @@ reason = "reset-state levels (core out of reset, FIFO write side out of reset) c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ingest_fifo.entry"]
+from = ["u_ingest_fifo.g_entry*"]
 to = ["u_ingest_fifo.beat_data", "u_ingest_fifo.beat_first"]
 reason = "FIFO words, read only below the synchronized Gray write pointer"
 
