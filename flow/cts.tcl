@@ -76,13 +76,15 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
   incr index
 
   # Find the leaf buffer nearest the pins
+  # A capture register behind a clock gate counts from the buffer that
+  # drives the gate, so the pins never hang below a gate.
   set nearest ""
   set best_distance 1e30
   foreach register $registers {
     set net [[$register findITerm CLK] getNet]
     while {$net ne "NULL" && [lsearch -exact $tree $net] < 0} {
       set driver [net_driver $net]
-      set net [expr {$driver eq "NULL" ? "NULL" : [[$driver findITerm A] getNet]}]
+      set net [expr {$driver eq "NULL" ? "NULL" : [clock_input $driver]}]
     }
     if {$net eq "NULL"} {
       error "cts: [$register getName] is not clocked from [$root getName]"
@@ -101,11 +103,11 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
 
   # List the nets from that leaf's input up to the root
   set candidates {}
-  set net [expr {$nearest eq "" ? $root : [[$nearest findITerm A] getNet]}]
+  set net [expr {$nearest eq "" ? $root : [clock_input $nearest]}]
   while {$net ne "NULL"} {
     lappend candidates $net
     set driver [net_driver $net]
-    set net [expr {$driver eq "NULL" ? "NULL" : [[$driver findITerm A] getNet]}]
+    set net [expr {$driver eq "NULL" ? "NULL" : [clock_input $driver]}]
   }
 
   # Keep the first net with room on which the pins lead

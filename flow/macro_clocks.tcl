@@ -110,6 +110,15 @@ proc net_driver {net} {
   return NULL
 }
 
+# Give back the clock net into a buffer or a clock gate
+proc clock_input {driver} {
+  set pin [$driver findITerm A]
+  if {$pin eq "NULL"} {
+    set pin [$driver findITerm CLK]
+  }
+  return [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+}
+
 # Count the input pins on a net
 proc net_loads {net} {
   set count 0

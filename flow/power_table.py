@@ -16,7 +16,7 @@ FLOP = re.compile(r"sg13g2_(sdf|df|dll|dlh)")
 # Each flop falls in the first group whose pattern matches its instance name.
 GROUPS = [
     ("spare flops", r"spare_"),
-    ("ingest FIFO entries", r"u_ingest_fifo\.entry\["),
+    ("ingest FIFO entries", r"u_ingest_fifo\.(entry\[|g_entry)"),
     ("ingest FIFO read data", r"u_ingest_fifo\.(beat_data|beat_first)"),
     ("ingest FIFO pointers and synchronizers", r"u_ingest_fifo\."),
     ("pass-through stages", r"u_pass_through\."),
@@ -27,8 +27,8 @@ GROUPS = [
     ("report output", r"u_search\.u_report\.report_data"),
     ("report held record", r"u_search\.u_report\.held_"),
     ("report control", r"u_search\.u_report\."),
-    ("residual read data", r"u_search\.u_residual_store\.read_data"),
-    ("residual write data", r"u_search\.u_residual_store\.bank_data"),
+    ("residual read data", r"u_search\.u_residual_store\.(read_data|g_capture)"),
+    ("residual write data", r"u_search\.u_residual_store\.(bank_data|g_data)"),
     ("residual bank access", r"u_search\.u_residual_store\."),
     ("edge scan magnitudes", r"u_search\.u_edge_scan\.(current|next|best)_magnitude"),
     ("edge scan control", r"u_search\.u_edge_scan\."),

@@ -98,10 +98,13 @@ set clusters {
 
 # Channel fences
 # Besides the registers on the pins, each accumulator channel holds the lanes
-# of its two banks, found by bank number.
+# of its two banks, and each residual channel the clock gates of its banks'
+# write and read registers and the flop that opens the read gate, found by
+# bank number. Each ? stands for a backslash or a bracket of the escaped
+# instance name.
 set channel_patterns {
   accumulator {*u_accumulator.u_lane%d.*}
-  residual {}
+  residual {*u_residual_store.g_data??%d??.u_gate.* *u_residual_store.g_capture??%d??.u_gate.* *u_residual_store.bank_accessed??%d??*}
 }
 
 # Scan
