@@ -495,6 +495,11 @@ the fast corner. Those cases hold, except as below.
        face a channel would be placed outside it, and each gated branch
        would enter through the channel's mouth.
      - low
-     - The residual channel patterns name each bank's gates and flop.
-     - Placement log of base 1.2: the fenced cell counts of the residual
-       channels.
+     - Tried and not kept. With each bank's gates and flop fenced into its
+       channel, the write registers were clocked 0.24 ns ahead of their
+       launching registers in the search strip, and the routed design
+       missed setup by 0.311 ns with 930 more cells. Placed freely, it met
+       setup by 0.037 ns in the flow, and the macro clocks led their
+       capture registers by 0.178 ns (run r14).
+     - Run r14: both layouts, and the macro clock lead of the final
+       layout.

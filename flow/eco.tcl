@@ -1,6 +1,7 @@
 # ECO steps shared by the revisions
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] held_route.tcl]
 
 set eco $::env(ECO)
 set eco_dir $::env(ECO_DIR)
@@ -615,12 +616,7 @@ proc eco_route {} {
 }
 
 # Route the touched nets, holding every wire on the held layers
-# The router reroutes neighbours of the nets that it works on, so each other
-# net with a wire on a held layer is made special for the run, with its
-# wire shapes copied as special boxes, which the router only avoids. Its own
-# wire is detached and put back afterwards, unchanged. Nets below the held
-# layers stay free to make way. The touched nets are routed between the given
-# layers.
+# The touched nets are routed between the given layers.
 proc eco_route_held {held_layers bottom_layer top_layer} {
   set touched {}
   foreach net $::eco_touched_nets {
@@ -636,63 +632,7 @@ proc eco_route_held {held_layers bottom_layer top_layer} {
     }
   }
 
-  # Copy each held wire into special boxes
-  set held {}
-  set boxes 0
-  set shape [odb::new_dbShape]
-  set shapes [odb::new_dbWireShapeItr]
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set on_held 0
-    foreach layer [eco_wire_layers $wire] {
-      if {$layer in $held_layers} {
-        set on_held 1
-      }
-    }
-    if {!$on_held} {
-      continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via ne "NULL"} {
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
-        }
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr boxes
-    }
-    $wire detach
-    $net setSpecial
-    lappend held $net $wire $swire
-  }
-  puts "eco: [expr {[llength $held] / 3}] nets on [join $held_layers {, }] held as $boxes special boxes"
-
-  # Route the touched nets
-  global_route -end_incremental
-  detailed_route -output_drc $::report_dir/${::eco}_drc.rpt \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
-    -droute_end_iter $::droute_end_iteration
-
-  # Put the held wires back
-  foreach {net wire swire} $held {
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-  }
+  route_held $::eco_touched_nets $held_layers $bottom_layer $top_layer $::report_dir/${::eco}_drc.rpt
   foreach net $::eco_touched_nets {
     if {[$net getWire] ne "NULL"} {
       foreach layer [eco_wire_layers [$net getWire]] {
@@ -700,7 +640,6 @@ proc eco_route_held {held_layers bottom_layer top_layer} {
       }
     }
   }
-  connect_supplies
   puts "eco: [dict size $touched] nets routed again on $bottom_layer to $top_layer"
   return [dict size $touched]
 }
@@ -777,26 +716,7 @@ proc eco_find_blocked_spares {held_layers} {
 
 # Give back the layers, metal and cut, that a wire uses
 proc eco_wire_layers {wire} {
-  set layers {}
-  set shape [odb::new_dbShape]
-  set shapes [odb::new_dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-        dict set layers [$layer getName] 1
-      }
-      set upper [[$via getTopLayer] getLowerLayer]
-      dict set layers [$upper getName] 1
-    } else {
-      dict set layers [[$shape getTechLayer] getName] 1
-    }
-  }
-  return [dict keys $layers]
+  return [wire_layers $wire]
 }
 
 # Give back the worst slack over both corners, in ns

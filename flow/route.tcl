@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] held_route.tcl]
 
 # Read the clock trees and constraints
 read_db $build_dir/cts/cts.odb
@@ -169,6 +170,98 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
 }
 file delete $spef_file
 
+# Route the nets that change order 1 taps no higher than Metal4
+# Each net loses its wires and one of its pins is joined again, so that the
+# incremental global route takes it up, and the router then routes it below
+# the held layers while every other net keeps its wires there.
+set low_nets [dict create]
+set register_index [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set register_index [lindex [split [string map {\\ {}} [$inst getName]] \$] 0] $inst
+}
+foreach name $low_route_registers {
+  if {![dict exists $register_index $name]} {
+    error "route: no register $name"
+  }
+  set queue [list [[[dict get $register_index $name] findITerm Q] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $low_nets [$net getName]]} {
+      continue
+    }
+    dict set low_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master_name]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match $eco_join_pattern [[$iterm getInst] getName]]} {
+        dict set low_nets [$net getName] $net
+      }
+    }
+  }
+}
+global_route -start_incremental
+dict for {name net} $low_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+  $net setDoNotTouch $kept
+}
+route_held [dict values $low_nets] $low_route_held_layers $min_signal_layer $low_route_top_layer $drc_report
+
+# Require each of them below Via4
+# The check runs again once the antennas are repaired.
+proc high_nets {nets top_layer} {
+  set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+  set found {}
+  set shape [odb::new_dbShape]
+  set shapes [odb::new_dbWireShapeItr]
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+set high [high_nets [dict values $low_nets] $low_route_top_layer]
+puts "route: [dict size $low_nets] nets of change order 1 routed on $min_signal_layer to $low_route_top_layer, [llength $high] above"
+if {[llength $high] > 0} {
+  error "route: nets above $low_route_top_layer: [lrange $high 0 9]"
+}
+
 # Repair the antennas that rerouted nets broke, then route the repairs
 set antenna_faults [check_antennas]
 for {set round 1} {$antenna_faults > 0 && $round <= $antenna_route_rounds} {incr round} {
@@ -180,6 +273,11 @@ for {set round 1} {$antenna_faults > 0 && $round <= $antenna_route_rounds} {incr
   connect_supplies
   set antenna_faults [check_antennas]
   puts "route: antenna round $round, $antenna_faults faults left"
+}
+
+set high [high_nets [dict values $low_nets] $low_route_top_layer]
+if {[llength $high] > 0} {
+  error "route: nets above $low_route_top_layer after antenna repair: [lrange $high 0 9]"
 }
 
 # Count the router's markers and the antenna faults

@@ -98,13 +98,12 @@ set clusters {
 
 # Channel fences
 # Besides the registers on the pins, each accumulator channel holds the lanes
-# of its two banks, and each residual channel the clock gates of its banks'
-# write and read registers and the flop that opens the read gate, found by
-# bank number. Each ? stands for a backslash or a bracket of the escaped
-# instance name.
+# of its two banks, found by bank number. The residual store's clock gates
+# stay out of its channels: held beside their registers they clocked the
+# write registers early, and the routed design lost 0.35 ns of setup.
 set channel_patterns {
   accumulator {*u_accumulator.u_lane%d.*}
-  residual {*u_residual_store.g_data??%d??.u_gate.* *u_residual_store.g_capture??%d??.u_gate.* *u_residual_store.bank_accessed??%d??*}
+  residual {}
 }
 
 # Scan
@@ -169,6 +168,21 @@ set tie_high_cell {sg13g2_tiehi L_HI}
 # through the test's outputs to a margin of 1 ns.
 set eco_join_pattern *u_crossing_test*
 set eco_join_margin 1.0
+
+# Nets that change order 1 taps
+# The registers' outputs with their copies through buffers and inverters,
+# and the crossing test's outputs, are routed no higher than Metal4 in the
+# base, so that the metal-only change, which routes again every net that it
+# touches below Via4, leaves Via4 and Metal5 as they are.
+set low_route_top_layer Metal4
+set low_route_held_layers {Via4 Metal5}
+set low_route_registers {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend low_route_registers "u_search.u_edge_scan.next_magnitude\[$bit\]"
+}
+for {set bit 0} {$bit < 20} {incr bit} {
+  lappend low_route_registers "u_search.u_noise_floor.threshold\[$bit\]"
+}
 
 # Clusters of the pending changes
 # Each holds its change's logic as mapped onto the spare masters alone, half
