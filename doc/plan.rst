@@ -896,10 +896,16 @@ faults cannot be tested, and no test coverage is claimed for them.
 RTL freeze
 ----------
 
-The RTL (``rtl/`` and the file list in ``design.json``) is frozen at commit de4e29b, with
-``SUB_TAPS`` = 2, and the outline above is fixed from then on. A later
-change to the RTL needs a reason from a report, a review or a failing
-test, and the two change orders are made as ECOs on the routed database (see Revisions).
+The RTL (``rtl/`` and the file list in ``design.json``) was frozen at
+commit de4e29b, with ``SUB_TAPS`` = 2, and the outline above is fixed
+from then on. A later change to the RTL needs a reason from a report, a
+review or a failing test, and the two change orders are made as ECOs on
+the routed database (see Revisions).
+
+For release 1.2 the RTL was opened for the power plan (section Power,
+clocks and test), on the power table of run r13, and is frozen again at
+commit a1f41bf. The change adds clock gates and four flops and changes
+no function at the ports.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
 Metal5 stripes and vertical TopMetal1 stripes, with the supply pins on
