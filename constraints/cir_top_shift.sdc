@@ -78,11 +78,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # flops of the other two clocks under their budgets, which the tester meets
 # by stepping all three clocks together in shift, so those pairs are bounded
 # at one shift cycle less the uncertainty.
-# Every clock gate is on core_clk, and its test enable is SCE as on the flops.
+# A clock gate counts with the clock that drives it, and its test enable is
+# SCE as on the flops.
+set gate_clocks [dict create]
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  foreach clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] {
+    dict lappend gate_clocks [get_property $clock name] $gate
+  }
+}
 foreach capture {core_clk corr_clk apb_pclk} {
   set sinks [all_registers -clock $capture -cells]
-  if {$capture eq "core_clk"} {
-    set sinks [concat $sinks [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]]
+  if {[dict exists $gate_clocks $capture]} {
+    set sinks [concat $sinks [dict get $gate_clocks $capture]]
   }
   set enables [get_pins -of_objects $sinks -filter "lib_pin_name == SCE"]
   foreach launch {core_clk corr_clk apb_pclk} {

@@ -30,12 +30,100 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 # Build one tree per clock
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tool_options clock_tree_synthesis]
 
+# Give the clock sinks between two stacked macros a buffer there
+# A leaf buffer outside such a channel reaches the sinks inside only round
+# the macros, through the channel's mouth, which gave two spare flops in a
+# residual channel a clock slew of 211 ps at the typical corner, over the
+# 150 ps limit. The registers and gates of one net in one channel get one
+# buffer at their centre, driven from that net. Tree buffers in a channel
+# drive their own load and need none.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channels {}
+foreach lower $macros {
+  set box [$lower getBBox]
+  set top ""
+  foreach upper $macros {
+    set other [$upper getBBox]
+    if {[$other xMin] == [$box xMin] && [$other yMin] > [$box yMax] && ($top eq "" || [$other yMin] < $top)} {
+      set top [$other yMin]
+    }
+  }
+  if {$top ne ""} {
+    lappend channels [list [$box xMin] [$box yMax] [$box xMax] $top]
+  }
+}
+proc channel_of {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index 0
+  foreach channel $::channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+set channel_buffers 0
+set buffer_master [[ord::get_db] findMaster $channel_clock_buffer]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![string match $clock_buffer_pattern [[$driver getMaster] getName]]} {
+    continue
+  }
+  set home [channel_of $driver]
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match $clock_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+      set channel [channel_of [$iterm getInst]]
+      if {$channel >= 0 && $channel != $home} {
+        dict lappend groups $channel $iterm
+      }
+    }
+  }
+  dict for {channel iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $iterms]}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $iterms]}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master channel_clock_buffer_$channel_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set local [odb::dbNet_create $block channel_clock_$channel_buffers]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $local
+    }
+    puts "cts: [llength $iterms] sinks of [$net getName] in a channel get [$buffer getName]"
+    incr channel_buffers
+  }
+}
+puts "cts: $channel_buffers buffers for sinks between stacked macros"
+
 # Hang each macro's clock pins on a buffer ahead of its capture registers
 # The buffer stands in the channel at the clock pins and keeps their slew
 # within the macro's limit. Its input tries the net into the leaf buffer
 # nearest the pins that clocks a capture register, then each net further up,
-# and keeps the first one on which the pins lead every capture register by
-# the margin at both corners.
+# then the same for the next leaves, and keeps the first one on which the
+# pins lead every capture register by the margin at both corners.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
@@ -75,11 +163,10 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
   set buffer_input [$buffer findITerm A]
   incr index
 
-  # Find the leaf buffer nearest the pins
+  # Find the leaf buffers of the capture registers, nearest the pins first
   # A capture register behind a clock gate counts from the buffer that
   # drives the gate, so the pins never hang below a gate.
-  set nearest ""
-  set best_distance 1e30
+  set leaves {}
   foreach register $registers {
     set net [[$register findITerm CLK] getNet]
     while {$net ne "NULL" && [lsearch -exact $tree $net] < 0} {
@@ -94,20 +181,25 @@ foreach inst [lsort -unique [lmap entry $macro_clocks {lindex $entry 0}]] {
       continue
     }
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set nearest $leaf
-    }
+    lappend leaves [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
   }
 
-  # List the nets from that leaf's input up to the root
+  # List the nets from each leaf's input up to the root
+  # The nearest leaf's path comes first. The paths of farther leaves follow,
+  # for a tree whose nets near the nearest leaf are all at the fanout limit.
   set candidates {}
-  set net [expr {$nearest eq "" ? $root : [clock_input $nearest]}]
-  while {$net ne "NULL"} {
-    lappend candidates $net
-    set driver [net_driver $net]
-    set net [expr {$driver eq "NULL" ? "NULL" : [clock_input $driver]}]
+  foreach entry [lsort -real -index 0 $leaves] {
+    set net [clock_input [lindex $entry 1]]
+    while {$net ne "NULL"} {
+      if {$net ni $candidates} {
+        lappend candidates $net
+      }
+      set driver [net_driver $net]
+      set net [expr {$driver eq "NULL" ? "NULL" : [clock_input $driver]}]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    set candidates [list $root]
   }
 
   # Keep the first net with room on which the pins lead

@@ -211,26 +211,30 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-global_route -start_incremental
-dict for {name net} $low_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-      break
+proc route_low {nets} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    $net setDoNotTouch $kept
   }
-  $net setDoNotTouch $kept
+  route_held $nets $::low_route_held_layers $::min_signal_layer $::low_route_top_layer $::drc_report
 }
-route_held [dict values $low_nets] $low_route_held_layers $min_signal_layer $low_route_top_layer $drc_report
+route_low [dict values $low_nets]
 
 # Require each of them below Via4
-# The check runs again once the antennas are repaired.
+# The check runs again after each round of antenna repair, whose routing
+# can lift them, and those that rose are routed low again.
 proc high_nets {nets top_layer} {
   set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
   set found {}
@@ -271,6 +275,11 @@ for {set round 1} {$antenna_faults > 0 && $round <= $antenna_route_rounds} {incr
     -top_routing_layer $max_signal_layer \
     -droute_end_iter $droute_end_iteration
   connect_supplies
+  set high [high_nets [dict values $low_nets] $low_route_top_layer]
+  if {[llength $high] > 0} {
+    route_low [lmap name $high {dict get $low_nets $name}]
+    puts "route: antenna round $round, [llength $high] nets of change order 1 routed low again"
+  }
   set antenna_faults [check_antennas]
   puts "route: antenna round $round, $antenna_faults faults left"
 }

@@ -237,6 +237,9 @@ set place_setup_margin 0.0
 # macro (A_CLK on every macro, B_CLK on the two-port ones) get a buffer of
 # their own, hung on the finished tree ahead of the capture registers.
 set cts_cluster_size 8
+# Clock sinks between two stacked macros, reached by their leaf only round
+# the macros, get a buffer of their own there.
+set channel_clock_buffer sg13g2_buf_4
 set clock_buffer_pattern sg13g2_buf_*
 set macro_clock_pin_names {A_CLK B_CLK}
 set macro_clock_pin_count 12

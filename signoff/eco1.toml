@@ -12,13 +12,13 @@ gds = "$build/eco1/final/final.gds"
 # The ECO starts from the routed base layout and is a metal-only change on
 # its spare cells. Its ports, pin shapes and order, outline, clock tree, the
 # places of the base cells and the base layers (every cell, fill included)
-# are kept, and so are the grid's top layers. Via4 and Metal5 are not held:
-# seven register outputs that the change taps ran on Metal5, and a net that
-# gains a load is routed again whole, below Via4.
+# are kept, and so are Via4, Metal5 and the grid's top layers: the base
+# routes every net that the change taps below Via4, and the change routes
+# the nets that it touches there.
 [frozen]
 start = "$build/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change on the signed-off base: only spare cells are connected and only signal wires are routed again"
 
 # Budgets of the change order
