@@ -728,9 +728,7 @@ proc eco_worst_slack {delay} {
 # Extract the routed layout and report its worst slack
 proc eco_extract {} {
   set spef_file $::eco_dir/final/eco.spef
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef_file
-  read_spef $spef_file
+  read_extracted $spef_file
   file delete $spef_file
   set setup [eco_worst_slack max]
   set hold [eco_worst_slack min]

@@ -17,9 +17,7 @@ set_timing_derate -late [expr {$stage in {floorplan placed} ? $derate_late : $de
 
 # Estimate the wires, or extract them once routed
 if {$stage in {routed final}} {
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $report_dir/${stage}_report.spef
-  read_spef $report_dir/${stage}_report.spef
+  read_extracted $report_dir/${stage}_report.spef
   file delete $report_dir/${stage}_report.spef
 } else {
   estimate_parasitics -placement

@@ -39,6 +39,35 @@ proc worst_slack {delay} {
   return [sta::time_sta_ui [$path slack]]
 }
 
+# Legalize after repair, and route again the nets of every changed cell
+# Each cell that repair adds, resizes or moves loses the wires of its nets,
+# so that the router connects them afresh. An incremental global route
+# must be open.
+proc route_changed_cells {before} {
+  detailed_placement
+  check_placement
+  set rewired 0
+  dict for {name place} [cell_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::drc_report \
+    -bottom_routing_layer $::min_signal_layer \
+    -top_routing_layer $::max_signal_layer \
+    -droute_end_iter $::droute_end_iteration
+  connect_supplies
+  return $rewired
+}
+
 # Give back each cell's master and location
 proc cell_places {} {
   set places {}
@@ -145,28 +174,25 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   repair_design -cap_margin $routed_cap_margin
   repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $routed_hold_margin
-  detailed_placement
-  check_placement
-  set rewired 0
-  dict for {name place} [cell_places] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-      continue
-    }
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-      }
-    }
-  }
-  global_route -end_incremental
+  set rewired [route_changed_cells $before]
   puts "route: round $round, $rewired nets rewired after repair on the extracted routes"
-  detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $min_signal_layer \
-    -top_routing_layer $max_signal_layer \
-    -droute_end_iter $droute_end_iteration
-  connect_supplies
+}
+
+# Size the cells of the paths that miss under sign-off's reading
+# The rounds above read one extraction for both corners, as the repair was
+# tuned to. Sign-off reads the capacitance 1.12 times at the slow corner,
+# which left two endpoints of the base 0.007 ns short, so a last round
+# sizes cells on the paths that miss under that reading, adding no buffer.
+read_extracted $spef_file
+set setup_slack [worst_slack max]
+puts "route: worst setup slack [format %.3f $setup_slack] ns under sign-off's reading"
+if {$setup_slack < $routed_sizing_margin} {
+  set before [cell_places]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $routed_sizing_margin -sequence size
+  set rewired [route_changed_cells $before]
+  read_extracted $spef_file
+  puts "route: $rewired nets rewired after sizing, worst setup slack [format %.3f [worst_slack max]] ns, hold [format %.3f [worst_slack min]] ns under sign-off's reading"
 }
 file delete $spef_file
 

@@ -275,6 +275,7 @@ set route_hold_margin 0.15
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
+set routed_sizing_margin 0.03
 set droute_end_iteration 64
 
 # Finish
@@ -289,6 +290,12 @@ set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 # the flow's single extraction model.
 set timing_corners {slow fast}
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Sign-off reads the extracted capacitance 1.12 times at the slow corner
+# and 0.88 times at the fast one. With one reading for both, the base of
+# release 1.2 met setup by 0.043 ns in the flow and missed it by 0.007 ns
+# at sign-off, so the routed stage's last sizing, the reports and the ECOs
+# read it as sign-off does.
+set extraction_cap_scales {slow 1.12 fast 0.88}
 set derate_early 0.95
 set derate_late 1.05
 set derate_late_wires [expr {$derate_late * 1.05}]

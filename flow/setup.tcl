@@ -18,6 +18,29 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
+# Extract the routed wires, and read them for each corner as sign-off does
+# Each corner gets a copy of the file with its capacitance unit scaled, and
+# late paths get the constraints' derate alone, as at sign-off.
+proc read_extracted {spef_file} {
+  set_timing_derate -late $::derate_late
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef_file
+  set file [open $spef_file]
+  set text [read $file]
+  close $file
+  foreach {corner scale} $::extraction_cap_scales {
+    set scaled [file rootname $spef_file]_$corner.spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]} {
+      error "read_extracted: no *C_UNIT 1 PF line in $spef_file"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $corner_text
+    close $file
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+}
+
 # Read the options that only the layout tool takes
 set tool_options {}
 if {[info exists ::env(TOOL_OPTIONS)] && $::env(TOOL_OPTIONS) ne ""} {
