@@ -178,11 +178,11 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   puts "route: round $round, $rewired nets rewired after repair on the extracted routes"
 }
 
-# Size the cells of the paths that miss under sign-off's reading
+# Size the cells of the paths that come near missing under sign-off's reading
 # The rounds above read one extraction for both corners, as the repair was
-# tuned to. Sign-off reads the capacitance 1.12 times at the slow corner,
-# which left two endpoints of the base 0.007 ns short, so a last round
-# sizes cells on the paths that miss under that reading, adding no buffer.
+# tuned to. Sign-off's reading left endpoints of the base 0.007 ns short,
+# so a last round sizes cells, adding no buffer, on the paths within the
+# margin under that reading.
 read_extracted $spef_file
 set setup_slack [worst_slack max]
 puts "route: worst setup slack [format %.3f $setup_slack] ns under sign-off's reading"
@@ -190,9 +190,10 @@ if {$setup_slack < $routed_sizing_margin} {
   set before [cell_places]
   global_route -start_incremental
   repair_timing -setup -setup_margin $routed_sizing_margin -sequence size
+  repair_timing -hold -hold_margin $routed_hold_margin
   set rewired [route_changed_cells $before]
   read_extracted $spef_file
-  puts "route: $rewired nets rewired after sizing, worst setup slack [format %.3f [worst_slack max]] ns, hold [format %.3f [worst_slack min]] ns under sign-off's reading"
+  puts "route: $rewired nets rewired after the last repair, worst setup slack [format %.3f [worst_slack max]] ns, hold [format %.3f [worst_slack min]] ns under sign-off's reading"
 }
 file delete $spef_file
 

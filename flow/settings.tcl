@@ -275,7 +275,12 @@ set route_hold_margin 0.15
 set routed_setup_margin 0.1
 set routed_hold_margin 0.05
 set routed_repair_rounds 3
-set routed_sizing_margin 0.03
+# Sign-off's own extraction gives nets over 200 ohm 2.57 times the flow's
+# resistance (median of 2,887 nets, 1.65 to 3.35 from the 10th to the 90th
+# percentile), which left a long wire 0.007 ns short at sign-off while the
+# flow read +0.20 ns. Read 3 times, the same layout missed by 0.137 ns, so
+# the resistance is not scaled, and the last sizing keeps 0.25 ns in hand.
+set routed_sizing_margin 0.25
 set droute_end_iteration 64
 
 # Finish
