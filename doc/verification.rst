@@ -130,10 +130,19 @@ cover what it does not:
        spare flops on their clocks and chains, the farthest cell from a
        cluster and, for each clock, the farthest flop from a spare flop of
        that clock; with a self-test on a removed cluster, a flop on the
-       wrong clock and a north gap without ``corr_clk`` spares
+       wrong clock, a north gap without ``corr_clk`` spares and one flop
+       beyond reach of every spare flop of its clock
      - ``make check-spares check-spares-selftest``
    * - Shift-mode slack and slew of the scan enable network (a report)
      - ``make scan-enable-report``
+   * - Workload power by register group, with each group's share of the
+       clock tree and of the cycles in which it loads (a report, from a
+       finished sign-off run; it fails unless its VCD has sign-off's cycle
+       counts and its table adds up to sign-off's total)
+     - ``make power-table``
+   * - Nets that change order 1 taps routed no higher than Metal4 in the
+       base (the routing stage stops otherwise)
+     - ``make route``
 
 Known weaknesses
 ----------------
@@ -158,10 +167,17 @@ across a group stuck, a rescan start without its step back, a flag that
 is not sticky, ignores Q or one lane, raises ``irq`` or is not reset).
 
 The spare check's self-test fails on a missing cluster, a flop on the
-wrong clock and a clock with no spare flop, but no broken layout in it has
-a flop beyond reach of an existing spare of its clock, or a spare diode
-left open; the first was seen to fail only on an earlier layout whose gap
-clusters had been pushed out (run r11), the second only by hand. Change
+wrong clock, a clock with no spare flop and a flop beyond reach of the
+spare flops of its clock, but no broken layout in it has a spare diode
+left open, which was seen to fail only by hand.
+
+The clock gates of release 1.2 hold their registers' values while closed,
+and the bench cannot tell a gate held open from one that closes. In the
+default draw a mutant that removes the reset of the residual store's read
+registers of bank 3 survives: every reader of those registers waits for
+a bank access, whose capture loads them, so their reset value never
+reaches a port. The bench is locked at its release 1.1 content, so no test
+was added for it. Change
 order 1's timing on spares rests on a margin that the base flow repairs
 into the paths through the crossing test, and on spare buffers beside
 those crossing outputs that have one within 60 um (run r12).

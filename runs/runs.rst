@@ -159,6 +159,18 @@ run has a record beside this table.
      -
      -
      -
+   * - r14
+     - 492635e
+     - base 1.2 with the power plan's clock gates: GDS, both ECOs, full
+       sign-off of the base (all but ``record`` pass, 20.44 mW)
+     - +0.096 (sign-off)
+     - 0
+     - +0.317 / +0.105 (sign-off)
+     - 0
+     - 0
+     - 77,018 placed
+     - 46.05%
+     - 2,276 x 1,138
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the
