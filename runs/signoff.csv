@@ -2,50 +2,50 @@ name,figure,value
 cir_top-base,bench_dropped_beats,0
 cir_top-base,bench_input_msps,499.25
 cir_top-base,bench_report_cycles,468
-cir_top-base,cell_area_um2,1.03854e+06
+cir_top-base,cell_area_um2,1.05973e+06
 cir_top-base,core_area_um2,2.49319e+06
 cir_top-base,die_area_um2,2.59009e+06
-cir_top-base,excepted_endpoints,38356
+cir_top-base,excepted_endpoints,38478
 cir_top-base,exceptions,23
-cir_top-base,hold_slack_ns,0.08934
+cir_top-base,hold_slack_ns,0.104649
 cir_top-base,max_delays_ns,51.099
 cir_top-base,period_ns,7.299
-cir_top-base,power_mw,36.1824
-cir_top-base,setup_slack_ns,0.194588
-cir_top-base,synth_cells,59034
-cir_top-base,timed_endpoints,36182
-cir_top-base,wire_length_um,4.68808e+06
+cir_top-base,power_mw,20.4362
+cir_top-base,setup_slack_ns,0.096238
+cir_top-base,synth_cells,57807
+cir_top-base,timed_endpoints,36263
+cir_top-base,wire_length_um,4.68299e+06
 cir_top-eco1,bench_dropped_beats,0
 cir_top-eco1,bench_input_msps,499.25
 cir_top-eco1,bench_report_cycles,464
-cir_top-eco1,cell_area_um2,1.03854e+06
+cir_top-eco1,cell_area_um2,1.05973e+06
 cir_top-eco1,core_area_um2,2.49319e+06
 cir_top-eco1,die_area_um2,2.59009e+06
 cir_top-eco1,eco_cells,0
-cir_top-eco1,excepted_endpoints,38356
+cir_top-eco1,excepted_endpoints,38478
 cir_top-eco1,exceptions,23
-cir_top-eco1,hold_slack_ns,0.08873
+cir_top-eco1,hold_slack_ns,0.104649
 cir_top-eco1,max_delays_ns,51.099
 cir_top-eco1,period_ns,7.299
-cir_top-eco1,power_mw,36.195
-cir_top-eco1,setup_slack_ns,0.191627
-cir_top-eco1,synth_cells,59023
-cir_top-eco1,timed_endpoints,36182
-cir_top-eco1,wire_length_um,4.69593e+06
+cir_top-eco1,power_mw,20.4061
+cir_top-eco1,setup_slack_ns,0.096238
+cir_top-eco1,synth_cells,57463
+cir_top-eco1,timed_endpoints,36263
+cir_top-eco1,wire_length_um,4.68869e+06
 cir_top-eco2,bench_dropped_beats,0
 cir_top-eco2,bench_input_msps,499.25
 cir_top-eco2,bench_report_cycles,468
-cir_top-eco2,cell_area_um2,1.03898e+06
+cir_top-eco2,cell_area_um2,1.06028e+06
 cir_top-eco2,core_area_um2,2.49319e+06
 cir_top-eco2,die_area_um2,2.59009e+06
-cir_top-eco2,eco_cells,35
-cir_top-eco2,excepted_endpoints,38360
+cir_top-eco2,eco_cells,51
+cir_top-eco2,excepted_endpoints,38482
 cir_top-eco2,exceptions,23
-cir_top-eco2,hold_slack_ns,0.089427
+cir_top-eco2,hold_slack_ns,0.10462
 cir_top-eco2,max_delays_ns,51.099
 cir_top-eco2,period_ns,7.299
-cir_top-eco2,power_mw,36.1943
-cir_top-eco2,setup_slack_ns,0.097428
-cir_top-eco2,synth_cells,59324
-cir_top-eco2,timed_endpoints,36197
-cir_top-eco2,wire_length_um,4.70061e+06
+cir_top-eco2,power_mw,20.4465
+cir_top-eco2,setup_slack_ns,0.096198
+cir_top-eco2,synth_cells,57861
+cir_top-eco2,timed_endpoints,36278
+cir_top-eco2,wire_length_um,4.69623e+06
