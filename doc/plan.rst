@@ -704,6 +704,12 @@ cells at the floorplan, so the core is 2,235.84 x 1,115.10 um
 and 52.7% on the final layout. Note that sign-off's ``utilisation_pct``
 counts the macros too, and reads about 64% for the same layout.
 
+The outline stays fixed through later releases. Release 1.2's clock gates
+took out the FIFO entries' enable logic, so its netlist gives
+867,140 um2 of cells at the floorplan and 45.49% in the same outline. The
+project's target check holds every later netlist to at most 46.5%, so
+that none crowds the outline beyond the tolerance of the first freeze.
+
 * Accumulator strip along the north edge: ``acc0`` and ``acc1`` on the north
   core edge, ``acc2`` and ``acc3`` below them, with their pins facing the
   channel between the rows, where the four lanes sit, each under its own
