@@ -1019,9 +1019,12 @@ in different ways, since they go on different masks:
   drive 4 is put beside each crossing output that has one within 60 um. No
   tapped copy may pass the fanout limit of 8. The base flow repairs every
   path through the crossing test to 1 ns under the period, which leaves
-  room for the AND gates and their wires. The touched nets are routed on Metal2 to Metal4 while every
-  other wire is held as it is, so Via4, Metal5 and the grid's TopVia1,
-  TopMetal1, TopVia2 and TopMetal2 do not change.
+  room for the AND gates and their wires. From release 1.2 the base routes
+  every net that the change taps (the 16 next-group and 20 threshold
+  registers' outputs with their copies, and the crossing test's outputs)
+  on Metal2 to Metal4. The touched nets are routed on Metal2 to Metal4
+  while every other wire is held as it is, so Via4, Metal5 and the grid's
+  TopVia1, TopMetal1, TopVia2 and TopMetal2 do not change.
 * Change order 2 belongs to the next stepping, whose masks are all new, so
   it may add and legalize cells on all layers. Its new flops are spare
   flops of the ``status_register`` cluster, already on ``core_clk`` leaves and
