@@ -260,10 +260,19 @@ endef
 # Final layout folder of a revision
 revision_dir = $(if $(filter base,$(1)),$(SIGNOFF_BUILD_DIR),$(SIGNOFF_BUILD_DIR)/$(1))
 
-# Sign off one revision and run the project's checks on it
+# Sign off each revision, all of them side by side
+# The sign-off command takes up to 40 minutes a revision, most of it in one
+# single-threaded proof, so the revisions run together, each with a share
+# of the threads.
+SIGNOFF_COMMANDS = $(addprefix signoff-command-,$(SIGNOFF_REVISIONS))
+SIGNOFF_REVISION_THREADS ?= 5
+
+signoff-command-%:
+	$(call signoff_step,$*: sign-off command,timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
+	  -D variant=$* -D build=$(SIGNOFF_BUILD_DIR) -j $(SIGNOFF_REVISION_THREADS) --out $(SIGNOFF_OUT_DIR)/$(DESIGN)-$*,$*_signoff_command)
+
+# Run the project's checks on one signed-off revision
 define signoff_revision
-	$(call signoff_step,$(1): sign-off command,timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
-	  -D variant=$(1) -D build=$(SIGNOFF_BUILD_DIR) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT_DIR)/$(DESIGN)-$(1),$(1)_signoff_command)
 	$(call signoff_step,$(1): sign-off verdict,tail -n 1 $(SIGNOFF_LOG_DIR)/$(1)_signoff_command.log | grep -E '^SIGNOFF PASS( |$$)',$(1)_signoff_verdict)
 	$(call signoff_step,$(1): floorplan and scan targets on the final layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
 	  STAGE_DB=$(call revision_dir,$(1))/final/final.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
@@ -300,6 +309,7 @@ signoff:
 	$(call signoff_step,base: floorplan and scan targets on the placed layout,env BUILD_DIR=$(SIGNOFF_BUILD_DIR) \
 	  STAGE_DB=$(SIGNOFF_BUILD_DIR)/place/placed.odb FLOORPLAN_DEF=$(SIGNOFF_BUILD_DIR)/floorplan/floorplan.def \
 	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,base_check_targets_placed)
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_REVISIONS)) $(SIGNOFF_COMMANDS)
 	$(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_revision,$(revision)))
 	$(foreach revision,$(ECO_REVISIONS),$(call signoff_equiv,$(revision)))
 	$(call signoff_step,base: scan enable network in shift mode,$(SIGNOFF_MAKE) scan-enable-report,base_scan_enable)
