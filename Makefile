@@ -263,9 +263,10 @@ revision_dir = $(if $(filter base,$(1)),$(SIGNOFF_BUILD_DIR),$(SIGNOFF_BUILD_DIR
 # Sign off each revision, all of them side by side
 # The sign-off command takes up to 40 minutes a revision, most of it in one
 # single-threaded proof, so the revisions run together, each with a share
-# of the threads.
+# of the threads. Each run holds up to about 8 GB, and three at 5 threads
+# with other jobs beside them ran out of memory on a 47 GB machine.
 SIGNOFF_COMMANDS = $(addprefix signoff-command-,$(SIGNOFF_REVISIONS))
-SIGNOFF_REVISION_THREADS ?= 5
+SIGNOFF_REVISION_THREADS ?= 3
 
 signoff-command-%:
 	$(call signoff_step,$*: sign-off command,timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) \
