@@ -13,9 +13,9 @@ macros, power grid and clock tree. eco1 and eco2 are each the base with one
 change order, built as an ECO on the routed base layout, so eco2 does not
 hold change order 1. eco1 is a metal-only change on the base's spare
 cells: its cells, fill and front-end layers are the base's, and of the
-masks only Via1 to Metal5 differ, so it can follow base wafers that have
-been held before the metal layers. eco2 is an all-layer change for a
-later stepping.
+masks only Via1 to Metal4 differ, so it can follow base wafers that have
+been held before Via1; Via4 to TopMetal1 are the base's. eco2 is an
+all-layer change for a later stepping.
 
 .. list-table::
    :header-rows: 1
@@ -25,25 +25,27 @@ later stepping.
      - Layout against the base
    * - base
      - The frozen RTL. ``STATUS`` bit 11 reads 0
-     - The base layout with the spare plan (run r12)
+     - The base layout with the spare plan and the clock gates of the
+       power plan (run r15)
    * - eco1
      - ``CROSSING_TAP`` and the search follow the two-tap rule; a CIR
        whose only taps above the threshold stand alone reports no first path
-     - No cell added, resized, moved or removed; 93 spares connected, 172
-       nets routed again; masks Via1 to Metal5 changed (run r12)
+     - No cell added, resized, moved or removed; 86 spares connected,
+       161 nets routed again; masks Via1 to Metal4 changed, Via4 and
+       Metal5 kept (run r15)
    * - eco2
      - ``STATUS`` bit 11 is ``SATURATED``, cleared by writing 1; no new
        interrupt
-     - 35 cells added, none resized or moved, 162 nets routed again; five
-       spare flops used (run r12)
+     - 51 cells added, none resized or moved, 138 nets routed again; five
+       spare flops used (run r15)
 
 All three read the same ``ID``. If your software must tell them apart, take
 the revision from the chip's own identification. The timing at the ports
-is the base's to within the figures of run r12, so the port budgets below
+is the base's to within the figures of run r15, so the port budgets below
 hold for every revision.
 
-Each revision gave ``SIGNOFF PASS`` with the release bars in run r12 (a
-clean checkout of commit 23aac22). Its figures, from the sign-off's report
+Each revision gave ``SIGNOFF PASS`` with the release bars in run r15 (a
+clean checkout of commit 399e08f). Its figures, from the sign-off's report
 of that run (slack in ns, worst over both modes; power at the typical
 corner on the bench's workload):
 
@@ -55,25 +57,25 @@ corner on the bench's workload):
      - eco1
      - eco2
    * - Setup slack, slow corner
-     - +0.195
-     - +0.192
-     - +0.097
+     - +0.096
+     - +0.096
+     - +0.096
    * - Hold slack, fast corner
-     - +0.089
-     - +0.089
-     - +0.089
+     - +0.105
+     - +0.105
+     - +0.105
    * - Power (mW)
-     - 36.182
-     - 36.195
-     - 36.194
+     - 20.436
+     - 20.41
+     - 20.447
    * - Static IR drop, worst rail
-     - 0.33%
-     - 0.33%
-     - 0.33%
+     - 0.26%
+     - 0.26%
+     - 0.26%
    * - Placed cells
-     - 75,757
-     - 75,757
-     - 75,792
+     - 77,010
+     - 77,010
+     - 77,061
    * - Report cycles of the bench's workload
      - 468
      - 464
@@ -83,10 +85,24 @@ eco1's workload reports in 464 cycles because its first path is found by
 the two-tap rule. The die, core, macros, pins and power grid are the same
 in all three.
 
+Power
+-----
+
+From release 1.2 the block draws 20.4 mW on the bench's workload at the
+typical corner, against 36.2 mW in release 1.1. Clock gates stop the
+report store, the ingest FIFO entries, the edge scan's magnitude
+registers and the residual store's write and read registers whenever
+they hold (specification, section Power, clocks and test). The figure
+depends on the workload: the pass-through stages and the FIFO's write
+side follow the correlator's activity, and an idle block with its clocks
+running still draws the free-running tree and the ungated flops. Every
+gate opens in scan shift (``scan_en`` high), so shift power is that of an
+ungated design.
+
 Spare cells
 -----------
 
-From release 1.1 the base carries 1,724 spare cells in 78 clusters: a
+From release 1.1 the base carries 1,728 spare cells in 78 clusters: a
 grid of 76 clusters over the whole core, no standard cell farther than
 200 um from one, and two larger clusters at the crossing test and the
 status register (specification, section Spare cells). Each grid cluster

@@ -169,7 +169,19 @@ run has a record beside this table.
      - 0
      - 0
      - 77,018 placed
-     - 46.05%
+     - 45.49%
+     - 2,276 x 1,138
+   * - r15
+     - 399e08f (clean checkout)
+     - release 1.2: GDS, both ECOs, SIGNOFF PASS with the release bars
+       (base, eco1, eco2), 20.44 / 20.41 / 20.45 mW
+     - +0.096 / +0.096 / +0.096 (sign-off)
+     - 0
+     - +0.317 / +0.105 on each (sign-off)
+     - 0
+     - 0
+     - 77,010 / 77,010 / 77,061 placed
+     - 45.49%
      - 2,276 x 1,138
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run

@@ -12,41 +12,46 @@ IHP SG13G2: about 60,000 cells and eight SRAM macros at 137 MHz, with a
 
 ![Layout of cir_top](runs/images/layout.png)
 
-**Status: release 1.1.** All three revisions give `SIGNOFF PASS` with the
+**Status: release 1.2.** All three revisions give `SIGNOFF PASS` with the
 release bars (`signoff run --release`) in one `make signoff
-SIGNOFF_RELEASE=1` from a clean checkout of commit 23aac22 (run r12), and
-every project check passed on each: `cir_top-base`, `cir_top-eco1` and
+SIGNOFF_RELEASE=1` from a clean checkout of commit 399e08f (run r15),
+and every project check passed on each: `cir_top-base`, `cir_top-eco1` and
 `cir_top-eco2`. Each ECO netlist is proved equivalent to its patched RTL.
 The figures below come from that run unless a row names another, and
 `runs/signoff.csv` holds each revision's figures. `signoff/pending` is
-empty. The RTL is frozen at commit de4e29b. What stays open is listed under
-Open items. Release 1.0 (run r10) stays buildable from commit 05ad6bf.
+empty. The RTL is frozen at commit a1f41bf. What stays open is listed under
+Open items. Release 1.1 (run r12) stays buildable from commit a162b2c, and
+release 1.0 (run r10) from commit 05ad6bf.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-- The base carries 1,728 spare cells in 78 clusters over the whole core,
-  so that a fix after the base masks are made can go in on the metal
-  masks alone (specification, section Spare cells). No standard cell lies
-  farther than 200 um from a cluster (183.1 um measured), and no flop
-  farther than 200 um from a spare flop of its own clock.
-- Change order 1 (eco1) is a metal-only ECO on those spares: no cell is
-  added, removed, resized or moved, fill included. It changes eight masks,
-  Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5; the front-end
-  layers, Cont, Metal1 and the grid's TopVia1 and TopMetal1 stay the
-  base's. Via4 and Metal5 change because nine of the nets that the change
-  taps ran on Metal5 in the base, and a net that gains a load is routed
-  again whole, below Via4.
-- Change order 2 (eco2) is built again on the new base, as an all-layer
-  ECO whose new flops are spare flops of the status cluster.
-- In shift mode `scan_en` is no longer held by case analysis: its network
-  to every scan flop and clock gate is timed at 25 MHz against the shift
-  port budget (setup +15.466 ns, hold +0.305 ns at the fast corner, worst
-  slew 0.884 ns). `test_mode`, which is static through a test, stays held.
-- Routed repair holds loads 12% under their limit, since the sign-off
-  extracts the slow corner at 1.12 times the nominal capacitance, and the
-  paths through the crossing test are repaired 1 ns under the period, so
-  that change order 1's AND gates on spares fit.
+- Power. Release 1.1 drew 36.18 mW on the workload, 89% of it in the
+  flops and the clock tree (run r13). The power plan (specification,
+  section Power, clocks and test) puts 19 clock gates on five register
+  groups that load in under 1% of their cycles, or one FIFO entry in
+  eight: the report store, the ingest FIFO entries (one gate an entry, on
+  `corr_clk`), the edge scan magnitudes, and the residual store's write
+  and read registers (one gate a bank). Every gate is a `cir_clock_gate`
+  with its test enable from `scan_en`, and every flop stays a scan flop.
+  The five groups fell from 18.62 to 1.37 mW.
+
+  | Revision | Release 1.1 (r12) | Release 1.2 (r15) |
+  |---|---|---|
+  | base | 36.18 mW | 20.44 mW |
+  | eco1 | 36.20 mW | 20.41 mW |
+  | eco2 | 36.19 mW | 20.45 mW |
+
+  Of the base's figure, sequential 9.62, clock tree 7.08, combinational 2.22 and macros 1.51 mW (release 1.1: 21.09, 11.33, 2.24 and 1.52).
+- Change order 1 (eco1) now leaves Via4 and Metal5 as the base's: the base
+  routes every net that it taps on Metal2 to Metal4, holding the other
+  nets' Via4 and Metal5 wires, and the sign-off's `frozen` check holds Via4
+  and Metal5 on eco1. It changes Via1, Metal2, Via2, Metal3, Via3 and
+  Metal4 alone.
+- The flow reads the routed extraction as the sign-off does (capacitance
+  1.12 times at the slow corner, 0.88 times at the fast) in its reports, a
+  last sizing round and the ECOs, and gives clock sinks between two
+  stacked macros a buffer in their channel.
 
 Revisions
 ---------
@@ -63,56 +68,63 @@ with its RTL and bench changes as a patch in `eco/`.
 Targets and results: base
 -------------------------
 
-Measured on run r12 at the slow corner (1.08 V, 125 C, 5% on-chip
+Measured on run r15 at the slow corner (1.08 V, 125 C, 5% on-chip
 variation) unless stated, with parasitics extracted by the sign-off
-command. Release 1.0's figure (run r10) is given where it moved.
+command. Release 1.1's figure (run r12) is given where it moved.
 
-| Target | Specification | Measured | Release 1.0 | Run |
+| Target | Specification | Measured | Release 1.1 | Run |
 |---|---|---|---|---|
-| core_clk setup | 137 MHz (7.299 ns), 3% uncertainty | +0.195 ns slack | +0.184 ns | r12, sign-off `slack` |
-| corr_clk, apb_pclk setup | 124.8 MHz, 50 MHz | +1.883 ns, +9.028 ns (flow's timing) | +1.855 ns, +9.024 ns | r12, `flow/report.tcl` |
-| Hold, every clock | 50 ps uncertainty, slow and fast | +0.089 ns slack (fast) | +0.126 ns | r12, sign-off `slack` |
-| Scan shift mode | 25 MHz on every clock, `scan_en` timed | met (+0.278 ns setup); 16 chains shift | +0.453 ns, `scan_en` held | r12, sign-off `slack`; `make scan-shift` |
-| Port budgets | as the statement of work | met; tightest output `report_data` +1.035 ns | | r12, sign-off `slack`, `sdc`, `constrained`, `clocks` |
-| Input rate | at least 499.2 MS/s | 499.25 MS/s | | r12, bench `workload` |
-| Beats lost while armed | 0 | 0 | | r12, bench `workload` |
-| First path and 16 components | at most 1,100 core cycles | 468 cycles | | r12, bench `workload` |
-| Utilization (cells over core less macros) | 46% | 46.05% at the floorplan, 54.5% final | 52.7% final | r12, `make check-targets`, flow report |
-| Outline | 2:1, long side east-west, fixed at RTL freeze | die 2,276 x 1,138 um (2,590,088 um2), core 2,235.84 x 1,115.10 um | | r12, goal `die_area_um2` |
-| Static IR drop | 3% per rail | VDD 0.33%, VSS 0.24% (36.2 mW, typical corner) | 0.34%, 0.30% (34.1 mW) | r12, sign-off `ir`, `power` |
-| Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r12, sign-off `routing`, `antenna` |
-| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at a release) | also clean with the kit's extra rules (r08, r10) | r12, sign-off `drc`, `lvs` |
-| Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.3% of the cells, 2.4% of the cell area), farthest cell 183.1 um | 100 spares in two groups | r12, `make check-spares` |
-| Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 59,034 synthesized (sign-off `size`), 75,757 placed | 72,469 placed | r12; r07, `make unit-sizes` |
+| Workload power | at most 28.9 mW, typical corner | 20.44 mW (sequential 9.62, clock 7.08, combinational 2.22, macros 1.51) | 36.18 mW | r15, sign-off `power`, goal `power_mw`; r14, `make power-table` |
+| core_clk setup | 137 MHz (7.299 ns), 3% uncertainty | +0.096 ns slack | +0.195 ns | r15, sign-off `slack` |
+| corr_clk, apb_pclk setup | 124.8 MHz, 50 MHz | +1.809 ns, +9.423 ns (flow's timing) | +1.883 ns, +9.028 ns | r15, `flow/report.tcl` |
+| Clock gate enables | met at the slow corner | worst +0.865 ns (residual write gate), FIFO entry gates +1.81 ns from `corr_valid` | | r14, OpenSTA on the sign-off's parasitics |
+| Hold, every clock | 50 ps uncertainty, slow and fast | +0.105 ns slack (fast) | +0.089 ns | r15, sign-off `slack` |
+| Scan shift mode | 25 MHz on every clock, `scan_en` timed | met (+0.659 ns setup); 16 chains shift | +0.278 ns | r15, sign-off `slack`; `make scan-shift` |
+| Port budgets | as the statement of work | met; tightest output `report_data` +1.012 ns | +1.035 ns | r15, sign-off `slack`, `sdc`, `constrained`, `clocks` |
+| Input rate | at least 499.2 MS/s | 499.25 MS/s | | r15, bench `workload` |
+| Beats lost while armed | 0 | 0 | | r15, bench `workload` |
+| First path and 16 components | at most 1,100 core cycles | 468 cycles | | r15, bench `workload` |
+| Utilization (cells over core less macros) | 46%, set at the first RTL freeze; the outline stays fixed | 45.49% at the floorplan (the gates took the FIFO entries' enable logic out), 55.6% final | 46.05%, 54.5% final | r15, `make check-targets` (at most 46.5%), flow report |
+| Outline | 2:1, long side east-west, fixed at RTL freeze | die 2,276 x 1,138 um (2,590,088 um2), core 2,235.84 x 1,115.10 um | | r15, goal `die_area_um2` |
+| Static IR drop | 3% per rail | VDD 0.26%, VSS 0.19% (20.4 mW, typical corner) | 0.33%, 0.24% (36.2 mW) | r15, sign-off `ir`, `power` |
+| Clock slew | 150 ps at the typical corner | 81 ps | | r15, sign-off `clocks` |
+| Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r15, sign-off `routing`, `antenna` |
+| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at a release); the kit's extra rules not run on release 1.2 | extra rules clean on eco1 of 1.1 (r12) | r15, sign-off `drc`, `lvs` |
+| Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.2% of the cells, 2.4% of the cell area), farthest cell 188.6 um | farthest cell 183.1 um | r15, `make check-spares` |
+| Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 57,807 synthesized (sign-off `size`), 77,010 placed | 59,034 and 75,757 | r15; r07, `make unit-sizes` |
 
 The sign-off command runs the kit's main DRC decks without the extra
-rules at a release of this size. Of release 1.1 they were run on eco1
-alone, the metal-only change, and found no marker (run r12).
+rules at a release of this size. The extra rules (the sign-off command's
+`drc` check with `[decks] extra_rules = true`, `-D variant=extra_rules`)
+have not been run to the end on release 1.2: three runs beside the
+release sign-off were stopped after about 110 minutes, when the machine
+ran out of memory, and they are open below.
 
 Targets and results: ECOs
 -------------------------
 
-Measured on run r12. Every target of the base holds for each revision
-with the same limits; the rest of the sign-off's figures are in
-`runs/signoff.csv`.
+Measured on run r15. Every target of the base holds for each revision
+with the same limits, the power goal included; the rest of the sign-off's
+figures are in `runs/signoff.csv`.
 
 | Target | Limit | eco1 | eco2 | Run |
 |---|---|---|---|---|
-| Cells added plus resized | eco1 none; eco2 at most 200 | 0 + 0 | 35 + 0 | r12, sign-off `frozen`, goal `eco_cells` |
-| Cells moved or removed | eco1 none; eco2 at most 400 moved | 0, 0 | 0, 0 | r12, sign-off `frozen`, goal `cells_moved` |
-| Cells and fill of the base (base layers) | eco1 unchanged | unchanged | | r12, sign-off `frozen` |
-| Spares used | | 93 | 5 flops, 1 gate | r12, `make check-spares` |
-| Nets routed again | | 172 | 162 | r12, sign-off `frozen` |
-| Masks changed | eco1 metal only | Via1 to Metal5 (8) | Activ, GatPoly, Cont, Metal1 to Metal5 (12) | r12, `make ecoN-masks`; TopVia1 to TopMetal2 held by sign-off `frozen` on eco1 |
-| Ports, pins, outline, clock tree, base placement | unchanged | unchanged | unchanged | r12, sign-off `frozen` |
-| Macros, pins, grid against the base floorplan | unchanged | unchanged | unchanged | r12, `flow/check_targets.tcl` |
-| Equivalence to the patched RTL | proved | proved (two steps) | proved (two steps) | r12, `make eco1-equiv`, `make eco2-equiv` |
-| core_clk setup, slow corner | 7.299 ns | +0.192 ns | +0.097 ns | r12, sign-off `slack` |
-| Hold, fast corner | 50 ps uncertainty | +0.089 ns | +0.089 ns | r12, sign-off `slack` |
-| Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r12, `make scan-shift`, `make xcheck` |
-| Static IR drop | 3% per rail | 0.33% | 0.33% | r12, sign-off `ir` |
-| DRC, LVS | clean | clean (main decks and the kit's extra rules) | clean (main decks) | r12, sign-off `drc`, `lvs`, extra rules |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, release | `SIGNOFF PASS`, release | r12 |
+| Cells added plus resized | eco1 none; eco2 at most 200 | 0 + 0 | 51 + 0 | r15, sign-off `frozen`, goal `eco_cells` |
+| Cells moved or removed | eco1 none; eco2 at most 400 moved | 0, 0 | 0, 0 | r15, sign-off `frozen`, goal `cells_moved` |
+| Cells and fill of the base (base layers) | eco1 unchanged | unchanged | | r15, sign-off `frozen` |
+| Spares used | | 86 | 5 flops | r15, `make check-spares` |
+| Nets routed again | | 161 | 138 | r15, sign-off `frozen` |
+| Masks changed | eco1 metal only | Via1, Metal2, Via2, Metal3, Via3, Metal4 (6) | Activ, GatPoly, Cont, Metal1 to Metal5 (12) | r15, `make ecoN-masks`; Via4 to TopMetal2 held by sign-off `frozen` on eco1 |
+| Ports, pins, outline, clock tree, base placement | unchanged | unchanged | unchanged | r15, sign-off `frozen` |
+| Macros, pins, grid against the base floorplan | unchanged | unchanged | unchanged | r15, `flow/check_targets.tcl` |
+| Equivalence to the patched RTL | proved | proved (two steps) | proved (two steps) | r15, `make eco1-equiv`, `make eco2-equiv` |
+| Workload power | at most 28.9 mW | 20.41 mW | 20.45 mW | r15, sign-off `power` |
+| core_clk setup, slow corner | 7.299 ns | +0.096 ns | +0.096 ns | r15, sign-off `slack` |
+| Hold, fast corner | 50 ps uncertainty | +0.105 ns | +0.105 ns | r15, sign-off `slack` |
+| Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r15, `make scan-shift`, `make xcheck` |
+| Static IR drop | 3% per rail | 0.26% | 0.26% | r15, sign-off `ir` |
+| DRC, LVS | clean | clean (main decks) | clean (main decks) | r15, sign-off `drc`, `lvs` |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, release | `SIGNOFF PASS`, release | r15 |
 
 Open items
 ----------
@@ -121,27 +133,31 @@ Open items
 listed in the verification document, section Known weaknesses, or in the
 run records:
 
-- eco1 changes Via4 and Metal5 as well: nine tapped nets ran on Metal5,
-  and the ECO router can only route a touched net again whole (run r12).
-- The kit's extra DRC rules were not run on the base and eco2 of release
-  1.1; they were clean on eco1 (run r12) and on release 1.0 (runs r08
-  and r10).
+- The kit's extra DRC rules have not been run on release 1.2 (base, eco1
+  and eco2); the runs were stopped for memory beside the release run.
+- Utilization at the floorplan is 45.49% in the outline fixed at the
+  first RTL freeze for 46%, since release 1.2's netlist is smaller; the
+  target check holds it to at most 46.5% and no longer from below.
+- The flow's own extraction gives long nets about 2.6 times less
+  resistance than the sign-off's (run r14), so the routed stage keeps
+  0.25 ns in hand under the sign-off's reading of the capacitance.
 - The sign-off command's own proof of the final netlist against the RTL
-  rests on random cycles for part of its compare points, all in the
-  noise-floor division; the project's `make equiv` (or `make ecoN-equiv`)
-  and the sign-off's `equiv` check prove those points in two steps.
+  rests on random cycles for part of its compare points; the project's
+  `make equiv` (or `make ecoN-equiv`) and the sign-off's `equiv` check
+  prove those points in two steps.
 - Each ECO netlist is proved against its patched RTL in two steps
   (patched synthesis against patched RTL, ECO netlist against that
   synthesis); the direct proof was undecided after 1,800 s (run r09).
-- One mutant of the default draw survives in the base (the noise-floor
-  `threshold_valid` stuck at 1), which no port can show (run r04). No
-  mutant of the default draw falls in the new logic of either ECO; the
-  directed tests were seen to fail on hand-made faults of it.
+- Two mutants of the default draw survive in the base, which no port can
+  show: the noise-floor `threshold_valid` stuck at 1 (run r04), and a
+  residual read register of bank 3 without its reset, which every reader
+  reloads by a bank access first. The bench is locked at release 1.1, so
+  no test was added. A gate held open is not seen at the ports either.
 - In eco2, a clear that loses to a saturation in the same cycle cannot be
   told apart at the ports; that rule rests on the RTL and the proof.
 - All three revisions read the same `ID` register.
-- Spare cells cannot be tested, and the spare flops add about 1.1 mW of
-  clock power; base power rose from 34.1 to 36.2 mW.
+- Spare cells cannot be tested, and the spare flops, which are not gated,
+  draw 1.97 mW with their share of the clock tree (run r14).
 
 Documents
 ---------
