@@ -85,6 +85,11 @@ eco1's workload reports in 464 cycles because its first path is found by
 the two-tap rule. The die, core, macros, pins and power grid are the same
 in all three.
 
+The kit's DRC decks with their extra rules, which a release of this size
+leaves out of the sign-off, gave no marker on the final GDS of any of the
+three revisions (run r16). The SRAM macros' insides are the kit's and were
+not checked, and density belongs to the chip's fill.
+
 Power
 -----
 

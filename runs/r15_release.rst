@@ -142,4 +142,5 @@ Not run
 
 The kit's extra DRC rules were not run to the end on any revision of
 release 1.2 (see above). On release 1.1 they were clean on eco1 (run
-r12), and on release 1.0 on the base (runs r08 and r10).
+r12), and on release 1.0 on the base (runs r08 and r10). They ran later on this
+run's three final GDS in run r16, with no marker.

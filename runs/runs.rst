@@ -183,7 +183,20 @@ run has a record beside this table.
      - 77,010 / 77,010 / 77,061 placed
      - 45.49%
      - 2,276 x 1,138
+   * - r16
+     - 399e08f, on the r15 layouts
+     - the kit's extra DRC rules on the final GDS of base, eco1 and eco2
+       of release 1.2: no marker on any
+     -
+     -
+     -
+     -
+     - 0 (extra rules)
+     -
+     -
+     -
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the
-workload power of run r12 among the register groups.
+workload power of run r12 among the register groups; run r16 runs the
+kit's extra DRC rules on run r15's layouts.

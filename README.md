@@ -17,7 +17,8 @@ release bars (`signoff run --release`) in one `make signoff
 SIGNOFF_RELEASE=1` from a clean checkout of commit 399e08f (run r15),
 and every project check passed on each: `cir_top-base`, `cir_top-eco1` and
 `cir_top-eco2`. Each ECO netlist is proved equivalent to its patched RTL.
-The figures below come from that run unless a row names another, and
+The kit's extra DRC rules gave no marker on the three final GDS (run
+r16). The figures below come from run r15 unless a row names another, and
 `runs/signoff.csv` holds each revision's figures. `signoff/pending` is
 empty. The RTL is frozen at commit a1f41bf. What stays open is listed under
 Open items. Release 1.1 (run r12) stays buildable from commit a162b2c, and
@@ -52,6 +53,8 @@ Changes from release 1.1
   1.12 times at the slow corner, 0.88 times at the fast) in its reports, a
   last sizing round and the ECOs, and gives clock sinks between two
   stacked macros a buffer in their channel.
+- The kit's extra DRC rules ran on all three revisions' final GDS (in
+  release 1.1 on eco1 alone): no marker (run r16).
 
 Revisions
 ---------
@@ -89,16 +92,16 @@ command. Release 1.1's figure (run r12) is given where it moved.
 | Static IR drop | 3% per rail | VDD 0.26%, VSS 0.19% (20.4 mW, typical corner) | 0.33%, 0.24% (36.2 mW) | r15, sign-off `ir`, `power` |
 | Clock slew | 150 ps at the typical corner | 81 ps | | r15, sign-off `clocks` |
 | Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r15, sign-off `routing`, `antenna` |
-| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at a release); the kit's extra rules not run on release 1.2 | extra rules clean on eco1 of 1.1 (r12) | r15, sign-off `drc`, `lvs` |
+| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at a release) and with the kit's extra rules, no marker | extra rules clean on eco1 of 1.1 (r12) | r15, sign-off `drc`, `lvs`; r16, `drc` with the extra rules |
 | Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.2% of the cells, 2.4% of the cell area), farthest cell 188.6 um | farthest cell 183.1 um | r15, `make check-spares` |
 | Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 57,807 synthesized (sign-off `size`), 77,010 placed | 59,034 and 75,757 | r15; r07, `make unit-sizes` |
 
 The sign-off command runs the kit's main DRC decks without the extra
 rules at a release of this size. The extra rules (the sign-off command's
 `drc` check with `[decks] extra_rules = true`, `-D variant=extra_rules`)
-have not been run to the end on release 1.2: three runs beside the
-release sign-off were stopped after about 110 minutes, when the machine
-ran out of memory, and they are open below.
+ran on the final GDS of all three revisions of release 1.2 outside the
+release run (run r16, 68 to 69 minutes each at 5 threads): no marker on
+the base, eco1 or eco2.
 
 Targets and results: ECOs
 -------------------------
@@ -123,7 +126,7 @@ figures are in `runs/signoff.csv`.
 | Hold, fast corner | 50 ps uncertainty | +0.105 ns | +0.105 ns | r15, sign-off `slack` |
 | Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r15, `make scan-shift`, `make xcheck` |
 | Static IR drop | 3% per rail | 0.26% | 0.26% | r15, sign-off `ir` |
-| DRC, LVS | clean | clean (main decks) | clean (main decks) | r15, sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean (main decks and extra rules) | clean (main decks and extra rules) | r15, sign-off `drc`, `lvs`; r16, extra rules |
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, release | `SIGNOFF PASS`, release | r15 |
 
 Open items
@@ -133,8 +136,6 @@ Open items
 listed in the verification document, section Known weaknesses, or in the
 run records:
 
-- The kit's extra DRC rules have not been run on release 1.2 (base, eco1
-  and eco2); the runs were stopped for memory beside the release run.
 - Utilization at the floorplan is 45.49% in the outline fixed at the
   first RTL freeze for 46%, since release 1.2's netlist is smaller; the
   target check holds it to at most 46.5% and no longer from below.
