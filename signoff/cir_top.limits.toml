@@ -109,3 +109,8 @@ max = 2590088
 [[goal]]
 figure = "power_mw"
 max = 28.9
+
+# Cell area from release 1.3, a tenth below release 1.2's 1,059,730 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 953700
