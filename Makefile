@@ -343,5 +343,6 @@ include tools/activity.mk
 include power.mk
 include eco.mk
 include tools/eco_equiv.mk
+include area.mk
 
 FORCE:
