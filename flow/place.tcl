@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/floorplan/floorplan.odb
 read_sdc $sdc_file
 source [file join [file dirname [info script]] eco_margin.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 set_timing_derate -early $derate_early
@@ -14,6 +14,81 @@ set_timing_derate -late $derate_late
 
 # Hold the clusters in their gaps and fence the channels
 source [file join [file dirname [info script]] regions.tcl]
+
+# Share the tie cells of the macro pins
+# Synthesis ties every constant macro pin (test inputs, write masks, delay
+# selects) to one cell of each polarity, which repair then splits into a
+# cell a pin. Each run of pins of one polarity along a macro's pin edge
+# gets one tie cell in front of it instead, held from repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tie_cells {}
+set macro_ties 0
+foreach {polarity cell} [list low $tie_low_cell high $tie_high_cell] {
+  lassign $cell master_name output_name
+  set master [[ord::get_db] findMaster $master_name]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver ne "NULL" && [[$driver getMaster] getName] eq $master_name} {
+        lappend pins [list [lindex [$iterm getAvgXY] 1] $iterm]
+        if {$driver ni $tie_cells} {
+          lappend tie_cells $driver
+        }
+      }
+    }
+    set box [$inst getBBox]
+    set offset [expr {round(($macro_halo_y + $row_height) * $dbu)}]
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $macro_tie_pins} {
+      set run [lrange $pins $first [expr {$first + $macro_tie_pins - 1}]]
+      set x [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2}]
+      lassign [[lindex $run 0 1] getAvgXY] - - pin_y
+      set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+      set tie [odb::dbInst_create $block $master macro_tie_${polarity}_$macro_ties]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $block macro_tie_${polarity}_$macro_ties]
+      [$tie findITerm $output_name] connect $net
+      foreach entry $run {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $net setDoNotTouch 1
+      incr macro_ties
+    }
+  }
+}
+foreach tie $tie_cells {
+  set used 0
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    set net [[$tie findITerm [expr {[[$tie getMaster] getName] eq [lindex $tie_low_cell 0] ? [lindex $tie_low_cell 1] : [lindex $tie_high_cell 1]}]] getNet]
+    odb::dbInst_destroy $tie
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "place: $macro_ties tie cells serve the constant macro pins"
 
 # Place the cells, then take down the channel fences
 global_placement -timing_driven -density $place_density

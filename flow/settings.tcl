@@ -162,6 +162,12 @@ set spare_clock core_clk
 set tie_low_cell {sg13g2_tielo L_LO}
 set tie_high_cell {sg13g2_tiehi L_HI}
 
+# Tie cells of the macro pins
+# Each macro holds about 200 constant pins (test inputs, write masks, delay
+# selects), which got a tie cell a pin, 11,438 um2 in all (run r17). A run
+# of pins along the pin edge shares one tie cell.
+set macro_tie_pins 32
+
 # Cells where change order 1 joins the design
 # Its AND gates on spares add about 0.5 ns after the crossing test, and the
 # wires to the spares up to 0.4 ns more, so the flow repairs the paths
