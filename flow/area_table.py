@@ -54,7 +54,8 @@ FIT_OUTPUT_UNIT = "u_search"
 
 # Instances that the layout adds, by name
 # A synthesized cell keeps its name, so the netlist is looked up first. Tie
-# cells of a macro are named after it and are matched apart.
+# cells that repair gives a macro pin are named after the macro and are
+# matched apart, as are the flow's own shared ones (macro_tie_).
 ADDED_CLASSES = [
     ("rebuilt logic (remap)", r"remap"),
     ("timing repair buffers (rebuffer, split)", r"(rebuffer|split)"),
@@ -747,7 +748,8 @@ def layout_stage(path, synthesized, masters):
                 break
         else:
             owner = re.match(r"(.+)_\d+$", name)
-            if owner and owner.group(1) in macros and master.name in ("sg13g2_tielo", "sg13g2_tiehi"):
+            is_tie = master.name in ("sg13g2_tielo", "sg13g2_tiehi")
+            if is_tie and (name.startswith("macro_tie_") or (owner and owner.group(1) in macros)):
                 row = MACRO_TIES
             else:
                 unknown.append(f"{name} ({master.name})")
