@@ -254,13 +254,16 @@ set macro_clock_buffer sg13g2_buf_4
 set macro_clock_lead 0.1
 
 # Timing repair after the tree
-# The macro inputs need up to 1.05 ns of hold at the slow corner.
+# Hold is repaired to a small margin everywhere. Release 1.2 aimed at 0.10 ns
+# here and 0.15 ns on the global routes for the macro inputs, and put 1,370
+# of its 2,114 hold cells on scan inputs that abut in a chain, while sign-off
+# still read 0.105 ns at the fast corner (runs r15 and r17). The macros are
+# clocked ahead of their capture registers, and their inputs took 605 of the
+# hold cells.
 set cts_setup_margin 0.05
-set cts_hold_margin 0.1
+set cts_hold_margin 0.03
 
 # Routing
-# Hold into the macro inputs reads about 0.08 ns worse once the routes are
-# extracted than on the global routes, so the hold repair there aims higher.
 # A long net that the router takes round a crowded place can still miss once
 # extracted, so the routed design is repaired again on its extraction.
 # Global routing capacity is cut most on the crowded lower layers. Metal2
@@ -277,9 +280,9 @@ set antenna_iterations 5
 set antenna_ratio_margin 10
 set antenna_route_rounds 3
 set route_setup_margin 0.05
-set route_hold_margin 0.15
+set route_hold_margin 0.05
 set routed_setup_margin 0.1
-set routed_hold_margin 0.05
+set routed_hold_margin 0.03
 set routed_repair_rounds 3
 # Sign-off's own extraction gives nets over 200 ohm 2.57 times the flow's
 # resistance (median of 2,887 nets, 1.65 to 3.35 from the 10th to the 90th
