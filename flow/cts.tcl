@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] macro_clocks.tcl]
 read_db $build_dir/place/placed.odb
 read_sdc $sdc_file
 source [file join [file dirname [info script]] eco_margin.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_values
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 set_timing_derate -early $derate_early
@@ -248,7 +248,7 @@ read_sdc $sdc_file
 source [file join [file dirname [info script]] eco_margin.tcl]
 set_propagated_clock [all_clocks]
 set_timing_derate -early $derate_early
-set_timing_derate -late $derate_late_wires
+set_timing_derate -late $derate_late
 estimate_parasitics -placement
 report_clock_skew
 

@@ -35,12 +35,12 @@ proc eco_read_base {} {
   set ::dbu [$::block getDbUnitsPerMicron]
   set ::clock_tree_built 1
   read_sdc $::sdc_file
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_values
   set_propagated_clock [all_clocks]
   set_routing_layers -signal $::min_signal_layer-$::max_signal_layer
   set_dont_use $::dont_use_cells
   set_timing_derate -early $::derate_early
-  set_timing_derate -late $::derate_late_wires
+  set_timing_derate -late $::derate_late
   puts "eco: $::eco on [llength [$::block getInsts]] instances of the base"
 }
 

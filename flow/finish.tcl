@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/route/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_values
 set_propagated_clock [all_clocks]
 
 # Fill the rows

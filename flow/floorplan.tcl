@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_values
 
 # Snap the core to sites and rows
 set core_llx [expr {ceil($core_margin_x / $site_width) * $site_width}]

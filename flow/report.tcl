@@ -11,9 +11,9 @@ if {$stage ni {floorplan placed}} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_values
 set_timing_derate -early $derate_early
-set_timing_derate -late [expr {$stage in {floorplan placed} ? $derate_late : $derate_late_wires}]
+set_timing_derate -late $derate_late
 
 # Estimate the wires, or extract them once routed
 if {$stage in {routed final}} {

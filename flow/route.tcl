@@ -8,12 +8,12 @@ read_db $build_dir/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source [file join [file dirname [info script]] eco_margin.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_values
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells
 set_timing_derate -early $derate_early
-set_timing_derate -late $derate_late_wires
+set_timing_derate -late $derate_late
 file mkdir $build_dir/route
 
 # Count the gcell edges over their adjusted capacity, and the excess tracks
@@ -159,9 +159,7 @@ connect_supplies
 # are met.
 set spef_file $build_dir/route/route.spef
 for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef_file
-  read_spef $spef_file
+  read_extracted $spef_file
   set setup_slack [worst_slack max]
   set hold_slack [worst_slack min]
   puts "route: extracted worst setup slack [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
@@ -178,14 +176,12 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   puts "route: round $round, $rewired nets rewired after repair on the extracted routes"
 }
 
-# Size the cells of the paths that come near missing under sign-off's reading
-# The rounds above read one extraction for both corners, as the repair was
-# tuned to. Sign-off's reading left endpoints of the base 0.007 ns short,
-# so a last round sizes cells, adding no buffer, on the paths within the
-# margin under that reading.
+# Size the cells of the paths that still come near missing
+# A last round sizes cells, adding no buffer, where the rounds above ended
+# short of the margin.
 read_extracted $spef_file
 set setup_slack [worst_slack max]
-puts "route: worst setup slack [format %.3f $setup_slack] ns under sign-off's reading"
+puts "route: worst setup slack [format %.3f $setup_slack] ns after the rounds"
 if {$setup_slack < $routed_sizing_margin} {
   set before [cell_places]
   global_route -start_incremental

@@ -281,15 +281,13 @@ set antenna_ratio_margin 10
 set antenna_route_rounds 3
 set route_setup_margin 0.05
 set route_hold_margin 0.05
-set routed_setup_margin 0.1
+set routed_setup_margin 0.03
 set routed_hold_margin 0.03
 set routed_repair_rounds 3
-# Sign-off's own extraction gives nets over 200 ohm 2.57 times the flow's
-# resistance (median of 2,887 nets, 1.65 to 3.35 from the 10th to the 90th
-# percentile), which left a long wire 0.007 ns short at sign-off while the
-# flow read +0.20 ns. Read 3 times, the same layout missed by 0.137 ns, so
-# the resistance is not scaled, and the last sizing keeps 0.25 ns in hand.
-set routed_sizing_margin 0.25
+# The flow reads the routes as sign-off does, and read its worst setup
+# endpoints 0.05 to 0.09 ns below sign-off (run r17), so the routed design
+# keeps a small margin and the last sizing aims at the same.
+set routed_sizing_margin $routed_setup_margin
 set droute_end_iteration 64
 
 # Finish
@@ -298,10 +296,9 @@ set droute_end_iteration 64
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # Timing
-# The constraints set 5% derates. From the clock tree on, the flow times late
-# paths 5% slower again: sign-off extracts the slow corner at its highest wire
-# resistance and capacitance, and read wire-bound paths about 4% slower than
-# the flow's single extraction model.
+# Late paths take the constraints' 5% derate alone at every stage. Release
+# 1.2 timed them 5% slower again from the tree on, to cover wires that the
+# flow read as too fast (see Wire values).
 set timing_corners {slow fast}
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Sign-off reads the extracted capacitance 1.12 times at the slow corner
@@ -312,4 +309,28 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set extraction_cap_scales {slow 1.12 fast 0.88}
 set derate_early 0.95
 set derate_late 1.05
-set derate_late_wires [expr {$derate_late * 1.05}]
+
+# Wire values
+# The platform's values give every cut 2 ohm, a tenth of the technology's
+# and of sign-off's, and write it into the technology, which the routed
+# extraction then reads. Sign-off's own extraction of release 1.2 fits
+# 0.44 ohm/um on Metal2 to Metal5 and 20 ohm a cut, with the capacitance
+# per layer below (fF/um, before the corners' scales; run r17). Estimates
+# on placements take one value for all layers, that of nets of 200 um and
+# more, whose cuts add 0.7 to 1.3 ohm/um to the metal.
+set wire_layer_values {
+  Metal2 0.44 0.144
+  Metal3 0.44 0.181
+  Metal4 0.44 0.164
+  Metal5 0.44 0.149
+}
+set wire_cut_values {
+  Via1 20.0
+  Via2 20.0
+  Via3 20.0
+  Via4 20.0
+  TopVia1 4.0
+  TopVia2 2.2
+}
+set wire_signal_values {1.35 0.162}
+set wire_clock_values {1.35 0.134}

@@ -18,6 +18,28 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
+# Set the wire values of every corner
+# Values are given in ohm and fF per um and scaled to each corner's
+# reading of the capacitance.
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach {corner scale} $::extraction_cap_scales {
+    foreach {layer ohms farads} $::wire_layer_values {
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$farads * $scale * 1e-3}]
+    }
+    foreach {layer ohms} $::wire_cut_values {
+      set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms * 1e-3}]
+    }
+    lassign $::wire_signal_values ohms farads
+    set_wire_rc -corner $corner -signal -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$farads * $scale * 1e-3}]
+    lassign $::wire_clock_values ohms farads
+    set_wire_rc -corner $corner -clock -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$farads * $scale * 1e-3}]
+  }
+  foreach {layer ohms} $::wire_cut_values {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # Extract the routed wires, and read them for each corner as sign-off does
 # Each corner gets a copy of the file with its capacitance unit scaled, and
 # late paths get the constraints' derate alone, as at sign-off.
