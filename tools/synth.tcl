@@ -47,7 +47,7 @@ if {[llength $clock_gates] > 0} {
 }
 
 # Build the netlist
-synthesize
+synthesize -effort max
 report_results
 report_checks -path_count 5 > $report_dir/synth_timing.rpt
 report_cell_usage -flat > $report_dir/synth_cells.rpt
