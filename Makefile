@@ -344,5 +344,6 @@ include power.mk
 include eco.mk
 include tools/eco_equiv.mk
 include area.mk
+include rc.mk
 
 FORCE:
