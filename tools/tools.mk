@@ -21,3 +21,6 @@ export TOOL_OPTIONS := $(wildcard tools/$(PNR_TOOL)_options.tcl)
 # The new logic of an ECO is synthesized on its own
 CONE_SCRIPT := tools/cone.tcl
 CONE_SYNTH = $(SYNTH_TOOL) $(CONE_SCRIPT)
+
+# Compile and run a simulation from a file list and a top module
+rtl_sim = $(SIM_TOOL) sim --threads 4 --build-threads 4 -f $(1) --top $(2)
