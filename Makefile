@@ -343,6 +343,7 @@ include tools/activity.mk
 include power.mk
 include eco.mk
 include tools/eco_equiv.mk
+include fit_compare.mk
 include area.mk
 include rc.mk
 
