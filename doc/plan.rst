@@ -424,6 +424,121 @@ neither padded nor cut to meet an estimate. The counts are the synthesis
 tool's, buffers included, before scan, clock tree and repair, which the
 layout adds (see the run records in ``runs/``).
 
+Area plan
+~~~~~~~~~
+
+Release 1.3 aims at a placed cell area of at most 953,700 um2 (sign-off
+``cell_area_um2``), a tenth below release 1.2's 1,059,733 um2 (1,059,730
+x 0.9), with the same function, clock periods, power goal, outline, bench
+and spare plan. Run r17 splits release 1.2's figure into its causes.
+Each class below has its cause, the recovery, what it was expected to
+save and what it costs; the measured figures are those of the base of
+release 1.3 (run r18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (run r17, um2)
+     - Cause
+     - Recovery
+     - Expected
+     - Measured (r18)
+     - Cost
+   * - Synthesized logic and flops (782,778; the template fit 360,705 of it)
+     - The function at 137 MHz. The fit's 16 correlation trees (two 16 x 8
+       products and the sum each, one carry network, 188,906 um2) are
+       built for speed at their bound widths.
+     - Synthesis at its highest effort. No restructuring of the fit was
+       smaller (see below).
+     - 1.5%, about 11,700
+     - 771,064 (-11,714)
+     - Synthesis takes about 2.5 minutes in place of 15 seconds.
+   * - Scan flops over plain flops (84,362)
+     - Every flop is a scan flop.
+     - None.
+     - 0
+     - 84,362
+     -
+   * - Tie cells on macro pins (11,438)
+     - Repair gave each of the 1,576 constant macro pins its own tie cell.
+     - One tie cell for each run of 32 pins along a macro's pin edge,
+       held from repair.
+     - 11,000
+     - 435 (-11,003)
+     - None. A tie net's fanout is not limited, as for the spare cells'
+       ties.
+   * - Hold cells (22,199; 1,370 cells on scan inputs, 605 on macro inputs)
+     - Hold repair to 0.10 ns after the tree and 0.15 ns on the global
+       routes, where sign-off then read +0.105 ns at the fast corner.
+     - Hold margins of 0.03 ns after the tree and on the routed design and
+       0.05 ns on the global routes. The macros stay clocked ahead of
+       their capture registers (the lead of section Floorplan), so their
+       inputs keep the delay that their hold time of up to 1.2 ns needs.
+     - 10,000
+     - 10,353 (-11,846)
+     - Sign-off hold falls to about +0.045 ns.
+   * - Timing repair: buffers (83,040), rebuilt logic net of the cells
+       it replaced (-2,894), resizing (6,008), design-rule buffers
+       (16,867)
+     - The fit's shared taps, selects and coefficients fan out to eight
+       phases, and their trees are rebuilt in layout. The flow timed late
+       paths 5% slower than the constraints from the tree on and aimed at
+       0.25 ns under sign-off's capacitance, because its extraction gave
+       every cut 2 ohm, a tenth of sign-off's 20 ohm, and read long wires
+       up to 0.18 ns fast.
+     - The flow takes sign-off's wire values (0.44 ohm/um on Metal2 to
+       Metal5, 20 ohm a cut, capacitance per layer and corner), drops the
+       extra 5%, reads the routed repair rounds as sign-off does and keeps
+       0.03 ns in hand.
+     - 30,000 to 50,000
+     - 90,148, -25,144, 11,400, 15,045 (-10,008 in all)
+     - The flow then reads 0.05 to 0.09 ns below sign-off, on the safe
+       side.
+   * - Clock tree (25,973), spare cells (25,311), port buffers (4,023),
+       antenna diodes and scan cells (629)
+     - The fanout limit of 8, the spare plan's reach and the port budgets.
+     - None.
+     - 0
+     - 26,058, 25,311, 3,810, 624
+     -
+
+The fit's datapath was tried bit for bit the same in several forms, each
+synthesized as the flow does (run r18): the pair's coefficient choice as
+one-hot selects copied for each phase, the selected coefficients or the
+lane taps from registers, the magnitudes without separate negations, and
+the first or first two rounds of the phase choice moved into the
+magnitude cycle (100 to 152 flops fewer) or the winner's index
+registered in place of the magnitudes (205 fewer). None came out smaller
+than the fit as it stands, beyond the spread of about 1% between
+synthesis draws: the trees stay built for speed with both operands from
+flops, the moved rounds grow the magnitude logic by more than the flops
+they save, and the registered winner misses the clock by 0.37 ns. The
+products are already at the widths that the value bounds need (24 bits
+for 16 x 8, 27 bits for a sum of eight, since -128 x -32768 = 2**22), and
+the search loop's cycle table stays as it is, so the products cannot be
+shared over more cycles. The RTL therefore stays frozen at commit
+a1f41bf.
+
+The recoveries above bring the base to 1,013,468 um2, 4.4% below release
+1.2 and 59,768 um2 (6.3%) over the target. Of that figure the
+synthesized logic and its scan flops take 855,426 um2 at the floorplan,
+and the fixed classes (clock tree, spares, ports, hold) another 66,000, so
+the target leaves the timing repair about 32,000 um2 against the 91,000
+that it takes. Three further attempts on the repair, each laid out and
+recorded in run r18, came out larger: the one-hot coefficient selects in
+the fit, which take the pair's fan-out tree off the worst path
+(1,034,065 um2 and -0.72 ns), slack given to area in placement and
+repair (1,046,510 and 1,051,644 um2, both short of the clock), and
+placement estimates raised to what global routing reads (1,032,307 and
+1,039,833 um2). The miss stays listed in ``signoff/pending`` with this
+figure and cause.
+
+The base fills 44.88% of the core less the macros at the floorplan
+(855,426 um2 of cells in 1,906,162 um2). The 2:1 die that would give 46% at
+this size, with the same margins, is about 2,255 x 1,128 um (a core of
+2,446,645 um2, 1.9% less); the outline of release 1.0 stays as it is (see
+Floorplan).
+
 Memories
 --------
 
