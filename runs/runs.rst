@@ -195,8 +195,21 @@ run has a record beside this table.
      -
      -
      -
+   * - r17
+     - 399e08f, on the r15 layout
+     - cell area by unit, fit function and layout class; the flow's wires
+       against sign-off's
+     - +0.280 flow / +0.096 sign-off at sign-off's worst endpoint
+     -
+     -
+     -
+     -
+     - 1,059,733 um2 of cells
+     -
+     -
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the
 workload power of run r12 among the register groups; run r16 runs the
-kit's extra DRC rules on run r15's layouts.
+kit's extra DRC rules on run r15's layouts; run r17 reads run r15's layout
+and sign-off outputs.
