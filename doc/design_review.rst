@@ -503,3 +503,76 @@ the fast corner. Those cases hold, except as below.
        capture registers by 0.178 ns (run r14).
      - Run r14: both layouts, and the macro clock lead of the final
        layout.
+
+Area plan
+---------
+
+The area plan of release 1.3 (specification, section Size, Area plan) was
+reviewed by a reviewer who had no part in it, against the statement of
+work, the specification, run r17, the flow changes behind the plan and a
+layout of the base with them (trial x5 of run r18) with its sign-off
+timing. The reviewer worked a product at its bound (-128 times -32,768),
+ties between phases in each fit variant, saturation of the amplitude and
+the subtraction, hold at the fast corner on the macro inputs with the
+smaller margins, setup of the capture registers at the macro outputs, the
+new wire values on short and long nets, the spare room near the two
+change orders' logic, and power. Those cases hold, except as below. The
+widths are what the bounds need (24-bit products, 27-bit sums, 26-bit
+magnitudes), and no variant changes one. The bench of ``make
+fit-compare`` also failed on a changed tie rule planted in the first and
+in the second round of the phase choice. Hold at the fast corner was at
+least +0.067 ns on the macro inputs and +0.046 ns in all, the macro
+clocks led their capture registers by at least 0.125 ns, and the read
+path kept +0.670 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - On the same layout, the global-route estimate read the worst setup
+       endpoint at -0.448 ns (487 failing) where the extraction read
+       +0.033 ns, a median 0.36 ns lower on the 600 nearest endpoints, with
+       the register clocks 0.26 ns later. Repair on it added 13,535 um2 on
+       the global routes and still ended at -0.317 ns.
+     - medium
+     - See run r18 for the trials of setup repair on the global routes
+       with an offset, with its last step left out, and without it.
+     - Run r18, trials x15 to x17.
+   * - A2
+     - Global placement pulled 15 of the 18 shared tie cells of two
+       accumulator banks to the far side of the macro, up to 181 um from
+       the pin edge, and 25 of the 60 tie nets ran over 300 um (the
+       longest 1,028 um, 10,366 um of them on Metal5), where release 1.2's
+       longest was 64 um. The plan gave the sharing no cost.
+     - medium
+     - The tie cells are put back in front of their pins after global
+       placement and before legalization.
+     - Run r18, tie net lengths of the final layout.
+   * - A3
+     - The plan's measured figures rested on a layout whose sign-off had
+       run only the slack and electrical checks, and run r18 had no record
+       yet.
+     - medium
+     - Run r18 records every trial and what was not run, and the base and
+       both change orders were signed off in full (``make signoff``).
+     - Run r18.
+   * - A4
+     - The timing repair row gave a saving of 10,008 um2; its classes add
+       to 11,572, which the total needs. The goal of 953,700 um2 is
+       1,059,730 x 0.9 rounded down.
+     - low
+     - Text corrected.
+     - The area table of run r18.
+   * - A5
+     - The macros' hold time was stated as up to 1.05 ns in one place and
+       1.2 ns in another; the Liberty reaches 1.38 ns on the addresses and
+       1.22 ns on data and masks at the slow corner.
+     - low
+     - Text corrected (section Memories).
+     - Sign-off ``slack``.

@@ -429,7 +429,7 @@ Area plan
 
 Release 1.3 aims at a placed cell area of at most 953,700 um2 (sign-off
 ``cell_area_um2``), a tenth below release 1.2's 1,059,733 um2 (1,059,730
-x 0.9), with the same function, clock periods, power goal, outline, bench
+x 0.9 = 953,757, rounded down), with the same function, clock periods, power goal, outline, bench
 and spare plan. Run r17 splits release 1.2's figure into its causes.
 Each class below has its cause, the recovery, what it was expected to
 save and what it costs; the measured figures are those of the base of
@@ -473,7 +473,8 @@ release 1.3 (run r18).
      - Hold margins of 0.03 ns after the tree and on the routed design and
        0.05 ns on the global routes. The macros stay clocked ahead of
        their capture registers (the lead of section Floorplan), so their
-       inputs keep the delay that their hold time of up to 1.2 ns needs.
+       inputs keep the delay that their hold times (section Memories)
+       need.
      - 10,000
      - 10,353 (-11,846)
      - Sign-off hold falls to about +0.045 ns.
@@ -491,7 +492,7 @@ release 1.3 (run r18).
        extra 5%, reads the routed repair rounds as sign-off does and keeps
        0.03 ns in hand.
      - 30,000 to 50,000
-     - 90,148, -25,144, 11,400, 15,045 (-10,008 in all)
+     - 90,148, -25,144, 11,400, 15,045 (-11,572 in all)
      - The flow then reads 0.05 to 0.09 ns below sign-off, on the safe
        side.
    * - Clock tree (25,973), spare cells (25,311), port buffers (4,023),
@@ -562,8 +563,9 @@ keeps its read data, which the fit relies on (see Search loop). The macros
 give read data 5.25 to 5.5 ns after the clock at the slow corner. With a 7.299 ns period, 3% uncertainty (0.219 ns) and the capture
 register's setup, about 1.3 ns is left for the wire. So every ``DOUT`` bit
 goes straight into a capture register placed at its pin, with no logic in
-between. The inputs of the macros need up to 1.05 ns of hold at the slow
-corner, which the flow repairs. BIST inputs are tied inactive, ``A_DLY``
+between. The macros' Liberty asks up to 1.38 ns of hold on the addresses
+and 1.22 ns on data and masks at the slow corner (0.64 and 0.48 ns at the
+fast corner), which the flow repairs. BIST inputs are tied inactive, ``A_DLY``
 and ``B_DLY`` are tied to 1, the accumulator banks' bit masks are all ones,
 and the residual banks' are driven per tap.
 
