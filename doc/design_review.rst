@@ -541,8 +541,12 @@ path kept +0.670 ns.
        the register clocks 0.26 ns later. Repair on it added 13,535 um2 on
        the global routes and still ended at -0.317 ns.
      - medium
-     - See run r18 for the trials of setup repair on the global routes
-       with an offset, with its last step left out, and without it.
+     - Tried, not kept. Setup repair on the global routes only beyond
+       -0.3 ns spent 6.7% of area in its last step (1,081,361 um2); with
+       that step left out it gave 1,013,194 um2 and without the repair
+       1,005,212 um2, but both left the routed design short of the clock
+       (-0.050 and -0.084 ns), against 1,013,468 um2 at +0.033 ns as
+       kept. The estimate stays as it is.
      - Run r18, trials x15 to x17.
    * - A2
      - Global placement pulled 15 of the 18 shared tie cells of two
@@ -551,9 +555,12 @@ path kept +0.670 ns.
        longest 1,028 um, 10,366 um of them on Metal5), where release 1.2's
        longest was 64 um. The plan gave the sharing no cost.
      - medium
-     - The tie cells are put back in front of their pins after global
-       placement and before legalization.
-     - Run r18, tie net lengths of the final layout.
+     - Tried, not kept: with the tie cells put back in front of their
+       pins after global placement, the routed design came out at
+       1,027,856 um2 and missed the clock by 0.229 ns in the flow. Open;
+       the tie nets are constant and sign-off's antenna, slew and DRC
+       checks pass on them, but coupling onto them is not checked.
+     - Run r18, trial x18; open item in the README.
    * - A3
      - The plan's measured figures rested on a layout whose sign-off had
        run only the slack and electrical checks, and run r18 had no record
