@@ -61,7 +61,7 @@ foreach {polarity cell} [list low $tie_low_cell high $tie_high_cell] {
       set tie [odb::dbInst_create $block $master macro_tie_${polarity}_$macro_ties]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      set net [odb::dbNet_create $block macro_tie_${polarity}_$macro_ties]
+      set net [odb::dbNet_create $block macro_${polarity}_$macro_ties]
       [$tie findITerm $output_name] connect $net
       foreach entry $run {
         set iterm [lindex $entry 1]
