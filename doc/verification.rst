@@ -180,4 +180,13 @@ reaches a port. The bench is locked at its release 1.1 content, so no test
 was added for it. Change
 order 1's timing on spares rests on a margin that the base flow repairs
 into the paths through the crossing test, and on spare buffers beside
-those crossing outputs that have one within 60 um (run r12).
+those crossing outputs that have one within 60 um (run r12); in release
+1.3 none of the eight has one, and eco1 met setup by +0.093 ns without
+them (run r18).
+
+From release 1.3 the netlist comes from synthesis at its highest effort.
+``make equiv``, the two-step ECO proofs and the sign-off's ``equiv`` check
+passed on it (run r18); the template fit variants of the area trials were
+compared with the frozen fit by simulation alone (``make fit-compare``),
+and none of them is in the design. The shared tie cells of the macro pins
+drive nets of up to 1,028 um, and no check covers coupling onto them.

@@ -1,6 +1,29 @@
 Run r18: area recovery on the base of release 1.3
 =================================================
 
+The base of release 1.3 keeps trial x5 below. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit b6305dc, with
+empty build and home folders at 8 threads, built it with both change
+orders and their views in about 10 minutes, ran the sign-off command on
+the three revisions side by side (2,375 s the longest) and then every
+project check; it took 82 minutes in all. Its summary::
+
+    base: sign-off command: pass            (SIGNOFF OPEN, 28 passed; open: goals)
+    eco1: sign-off command: pass            (SIGNOFF OPEN, 29 passed; open: goals)
+    eco2: sign-off command: pass            (SIGNOFF OPEN, 29 passed; open: goals)
+    base, eco1, eco2: sign-off verdict: FAIL (the verdict is not SIGNOFF PASS)
+    base, eco1, eco2: floorplan and scan targets, spare plan, scan shift,
+      four-state reset check: pass
+    eco1, eco2: equivalence of the ECO netlist and the patched RTL: pass
+    base: scan enable network in shift mode: pass
+    eco1, eco2: masks changed from the base: pass
+
+The one open item on each revision is the goal ``cell_area_um2`` (at most
+953,700 um2), listed in ``signoff/pending``; every other check and goal
+passed. ``record`` was not applicable, since the run wrote the figures
+into ``runs/signoff.csv``. The make target ends in failure because no
+verdict is ``SIGNOFF PASS``.
+
 The area plan (specification, section Size, Area plan) takes each class
 of run r17 at its cause. This run lays out the base with each recovery
 and records every trial, the one kept and those taken back. All trials
@@ -268,3 +291,181 @@ Areas are means over several synthesis draws, whose spread is about
      - +0.06
 
 Design areas include the 587,023 um2 of the macros.
+
+Base 1.3 against release 1.2
+----------------------------
+
+Sign-off figures of this run beside run r15's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r15)
+     - Base 1.3 (r18)
+   * - ``cell_area_um2``
+     - 1,059,733
+     - 1,013,468 (-4.4%)
+   * - synthesized cells (``synth_cells``)
+     - 57,807
+     - 55,969
+   * - placed cells
+     - 77,010
+     - 70,413
+   * - utilization at the floorplan, final
+     - 45.49%, 55.6%
+     - 44.88%, 53.2%
+   * - workload power (mW)
+     - 20.44
+     - 20.07
+   * - sequential, clock, combinational, macros (mW)
+     - 9.62, 7.08, 2.22, 1.51
+     - 9.62, 6.94, 2.00, 1.51
+   * - IR drop VDD, VSS
+     - 0.26%, 0.19%
+     - 0.17%, 0.20%
+   * - wire length (um)
+     - 4,682,989
+     - 4,547,474
+
+Worst setup / hold slack (ns) per mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Release 1.2 (r15)
+     - Base 1.3 (r18)
+   * - func
+     - slow
+     - +0.096 / +0.317
+     - +0.093 / +0.141
+   * - func
+     - typical
+     - +1.917 / +0.184
+     - +1.761 / +0.106
+   * - func
+     - fast
+     - +2.737 / +0.105
+     - +2.630 / +0.046
+   * - shift
+     - slow
+     - +0.659 / +0.317
+     - +0.655 / +0.141
+   * - shift
+     - typical
+     - +3.403 / +0.184
+     - +3.391 / +0.106
+   * - shift
+     - fast
+     - +4.911 / +0.105
+     - +4.871 / +0.046
+
+Hold is lower by design: the margins fell from 0.10 to 0.15 ns to 0.03 to
+0.05 ns. Clock slew is 94 ps (limit 150), port skew at most 0.196 ns.
+
+Classes of the area table (``make area-table``) on this layout against
+run r17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 (um2)
+     - Base 1.3 (um2)
+   * - synthesized netlist
+     - 782,778
+     - 771,064
+   * - scan flops over plain flops
+     - 84,362
+     - 84,362
+   * - timing repair buffers
+     - 83,040
+     - 90,148
+   * - rebuilt logic, less the synthesized cells it replaced
+     - -2,894
+     - -25,144
+   * - resized up and down
+     - 6,008
+     - 11,400
+   * - design-rule repair buffers
+     - 16,867
+     - 15,045
+   * - port buffers
+     - 4,023
+     - 3,810
+   * - clock tree
+     - 25,973
+     - 26,058
+   * - spare cells and their ties
+     - 25,311
+     - 25,311
+   * - tie cells on macro pins
+     - 11,438
+     - 435
+   * - hold cells on macro inputs, elsewhere
+     - 7,920, 14,279
+     - 8,419, 1,934
+   * - antenna diodes, scan chain cells
+     - 629
+     - 624
+   * - total
+     - 1,059,733
+     - 1,013,468
+
+The flow against sign-off on this layout (``make rc-compare`` with this
+run's sign-off outputs): the flow read its worst setup endpoint at
++0.033 ns where sign-off read +0.093 ns, and sign-off's 100 worst
+endpoints 59 ps lower on the mean (at most 86 ps, all on the safe side);
+on sign-off's own extraction its timer agreed to within 1 ps. In release
+1.2 it read them 41 ps higher on the mean and up to 184 ps higher. The
+last sizing round of the routed stage therefore aims at the routed
+margin of 0.03 ns in place of 0.25 ns.
+
+Change orders
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco1
+     - eco2
+   * - cells added + resized (goal ``eco_cells``)
+     - 0 + 0
+     - 56
+   * - cells moved, removed
+     - 0
+     - 0
+   * - spares used
+     - 83 (no spare buffer within 60 um of a crossing output)
+     - 5 spare flops
+   * - nets routed again
+     - 137 on Metal2 to Metal4
+     - 123
+   * - masks changed (``make ecoN-masks``)
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4 (6 of 19)
+     - Activ, GatPoly, Cont, Metal1 to Metal5 (12 of 19)
+   * - ``frozen``
+     - 0 changes; Via4 to TopMetal2 held
+     - 0 changes to ports, pins, outline, tree, placement
+   * - setup / hold, func slow and fast (ns)
+     - +0.093 / +0.046
+     - +0.094 / +0.046
+   * - workload power (mW)
+     - 20.04
+     - 20.08
+   * - ``cell_area_um2``
+     - 1,013,468
+     - 1,013,994
+
+Not run
+-------
+
+The kit's extra DRC rules on the three final GDS are recorded in run r19.
+The release bars (``--release``) were not applied: with the area goal
+open no revision can pass them. The long nets of the shared macro tie
+cells (design review, row A2) were not changed; sign-off's antenna,
+routing and DRC checks passed on them, and coupling onto them is not
+checked.

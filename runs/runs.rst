@@ -207,6 +207,18 @@ run has a record beside this table.
      - 1,059,733 um2 of cells
      -
      -
+   * - r18
+     - b6305dc (clean checkout)
+     - area trials x1 to x18; base 1.3, eco1 and eco2 with views,
+       SIGNOFF OPEN on each (the cell area goal), 20.07 / 20.04 / 20.08 mW
+     - +0.093 / +0.093 / +0.094 (sign-off)
+     - 0
+     - +0.141 / +0.046 on each (sign-off)
+     - 0
+     - 0
+     - 70,413 / 70,413 / 70,469 placed, 1,013,468 um2
+     - 44.88%
+     - 2,276 x 1,138
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the

@@ -12,49 +12,63 @@ IHP SG13G2: about 60,000 cells and eight SRAM macros at 137 MHz, with a
 
 ![Layout of cir_top](runs/images/layout.png)
 
-**Status: release 1.2.** All three revisions give `SIGNOFF PASS` with the
-release bars (`signoff run --release`) in one `make signoff
-SIGNOFF_RELEASE=1` from a clean checkout of commit 399e08f (run r15),
-and every project check passed on each: `cir_top-base`, `cir_top-eco1` and
-`cir_top-eco2`. Each ECO netlist is proved equivalent to its patched RTL.
-The kit's extra DRC rules gave no marker on the three final GDS (run
-r16). The figures below come from run r15 unless a row names another, and
-`runs/signoff.csv` holds each revision's figures. `signoff/pending` is
-empty. The RTL is frozen at commit a1f41bf. What stays open is listed under
-Open items. Release 1.1 (run r12) stays buildable from commit a162b2c, and
-release 1.0 (run r10) from commit 05ad6bf.
+**Status: release 1.3 is not released.** Its base and both change
+orders were built and signed off in one `make signoff` from a clean
+checkout of commit b6305dc (run r18): each revision gives `SIGNOFF OPEN`,
+every check and goal passing but one, and every project check passed on
+each. The one open item is release 1.3's area goal: the base places
+1,013,468 um2 of cells against the goal of 953,700 um2, 4.4% below
+release 1.2 and 6.3% over the goal, listed in `signoff/pending` with its
+cause (specification, section Size, Area plan). The figures below come
+from run r18 unless a row names another, and `runs/signoff.csv` holds
+each revision's figures. The RTL stays frozen at commit a1f41bf.
 
-Changes from release 1.1
+Release 1.2 (run r15, `SIGNOFF PASS` with the release bars on all three
+revisions) is the current release and stays buildable from commit
+de8e597; release 1.1 (run r12) from commit a162b2c, and release 1.0 (run
+r10) from commit 05ad6bf.
+
+Changes from release 1.2
 ------------------------
 
-- Power. Release 1.1 drew 36.18 mW on the workload, 89% of it in the
-  flops and the clock tree (run r13). The power plan (specification,
-  section Power, clocks and test) puts 19 clock gates on five register
-  groups that load in under 1% of their cycles, or one FIFO entry in
-  eight: the report store, the ingest FIFO entries (one gate an entry, on
-  `corr_clk`), the edge scan magnitudes, and the residual store's write
-  and read registers (one gate a bank). Every gate is a `cir_clock_gate`
-  with its test enable from `scan_en`, and every flop stays a scan flop.
-  The five groups fell from 18.62 to 1.37 mW.
+- Area. Run r17 split release 1.2's 1,059,733 um2 by cause: the
+  synthesized netlist 782,778 (the template fit 360,705 of it), scan
+  84,362, timing repair about 103,000, tie cells on macro pins 11,438,
+  hold cells 22,199, clock tree 25,973, spares 25,311. The area plan
+  (specification, section Size) recovers what the flow added beyond need:
 
-  | Revision | Release 1.1 (r12) | Release 1.2 (r15) |
+  | Class | Release 1.2 (r17) | Base 1.3 (r18) |
   |---|---|---|
-  | base | 36.18 mW | 20.44 mW |
-  | eco1 | 36.20 mW | 20.41 mW |
-  | eco2 | 36.19 mW | 20.45 mW |
+  | synthesized netlist (highest synthesis effort) | 782,778 um2 | 771,064 um2 |
+  | tie cells on macro pins (one a run of 32 pins) | 11,438 um2 | 435 um2 |
+  | hold cells (margins 0.03 to 0.05 ns) | 22,199 um2 | 10,353 um2 |
+  | timing repair (buffers, rebuilt logic, sizing, design rules) | 103,021 um2 | 91,449 um2 |
+  | all cells (sign-off `cell_area_um2`) | 1,059,733 um2 | 1,013,468 um2 |
 
-  Of the base's figure, sequential 9.62, clock tree 7.08, combinational 2.22 and macros 1.51 mW (release 1.1: 21.09, 11.33, 2.24 and 1.52).
-- Change order 1 (eco1) now leaves Via4 and Metal5 as the base's: the base
-  routes every net that it taps on Metal2 to Metal4, holding the other
-  nets' Via4 and Metal5 wires, and the sign-off's `frozen` check holds Via4
-  and Metal5 on eco1. It changes Via1, Metal2, Via2, Metal3, Via3 and
-  Metal4 alone.
-- The flow reads the routed extraction as the sign-off does (capacitance
-  1.12 times at the slow corner, 0.88 times at the fast) in its reports, a
-  last sizing round and the ECOs, and gives clock sinks between two
-  stacked macros a buffer in their channel.
-- The kit's extra DRC rules ran on all three revisions' final GDS (in
-  release 1.1 on eco1 alone): no marker (run r16).
+  | Revision | Release 1.2 (r15) | Release 1.3 (r18) |
+  |---|---|---|
+  | base | 1,059,733 um2, 20.44 mW | 1,013,468 um2, 20.07 mW |
+  | eco1 | 1,059,733 um2, 20.41 mW | 1,013,468 um2, 20.04 mW |
+  | eco2 | 1,060,285 um2, 20.45 mW | 1,013,994 um2, 20.08 mW |
+
+  Of the base's power, sequential 9.62, clock tree 6.94, combinational
+  2.00 and macros 1.51 mW. No restructuring of the template fit came out
+  smaller in synthesis, so the RTL stays frozen; three further attempts on
+  the layout's repair were larger (run r18).
+- The flow reads wires as sign-off does. The platform's wire script gave
+  every cut 2 ohm where the technology and sign-off give 20, so the flow
+  read long nets too fast and made up for it with a 5% late derate after
+  the tree and a last sizing round 0.25 ns under the clock. The flow now
+  takes sign-off's resistance and capacitance per layer and cut, drops
+  the extra derate and keeps 0.03 ns in hand. On sign-off's 100 worst
+  setup endpoints it reads 59 ps below sign-off on the mean (at most 86 ps)
+  where release 1.2's flow read 41 ps above it (up to 184 ps); on the
+  worst path, +0.033 ns in the flow against +0.093 ns at sign-off (`make
+  rc-compare`, runs r17 and r18).
+- `make area-table` prints the area by unit, by function in the fit and by
+  what the layout adds; `make rc-compare` compares the flow's wires and
+  timing with sign-off's; `make fit-compare` runs a version of the fit
+  beside the frozen one.
 
 Revisions
 ---------
@@ -71,77 +85,88 @@ with its RTL and bench changes as a patch in `eco/`.
 Targets and results: base
 -------------------------
 
-Measured on run r15 at the slow corner (1.08 V, 125 C, 5% on-chip
+Measured on run r18 at the slow corner (1.08 V, 125 C, 5% on-chip
 variation) unless stated, with parasitics extracted by the sign-off
-command. Release 1.1's figure (run r12) is given where it moved.
+command. Release 1.2's figure (run r15) is given where it moved.
 
-| Target | Specification | Measured | Release 1.1 | Run |
+| Target | Specification | Measured | Release 1.2 | Run |
 |---|---|---|---|---|
-| Workload power | at most 28.9 mW, typical corner | 20.44 mW (sequential 9.62, clock 7.08, combinational 2.22, macros 1.51) | 36.18 mW | r15, sign-off `power`, goal `power_mw`; r14, `make power-table` |
-| core_clk setup | 137 MHz (7.299 ns), 3% uncertainty | +0.096 ns slack | +0.195 ns | r15, sign-off `slack` |
-| corr_clk, apb_pclk setup | 124.8 MHz, 50 MHz | +1.809 ns, +9.423 ns (flow's timing) | +1.883 ns, +9.028 ns | r15, `flow/report.tcl` |
-| Clock gate enables | met at the slow corner | worst +0.865 ns (residual write gate), FIFO entry gates +1.81 ns from `corr_valid` | | r14, OpenSTA on the sign-off's parasitics |
-| Hold, every clock | 50 ps uncertainty, slow and fast | +0.105 ns slack (fast) | +0.089 ns | r15, sign-off `slack` |
-| Scan shift mode | 25 MHz on every clock, `scan_en` timed | met (+0.659 ns setup); 16 chains shift | +0.278 ns | r15, sign-off `slack`; `make scan-shift` |
-| Port budgets | as the statement of work | met; tightest output `report_data` +1.012 ns | +1.035 ns | r15, sign-off `slack`, `sdc`, `constrained`, `clocks` |
-| Input rate | at least 499.2 MS/s | 499.25 MS/s | | r15, bench `workload` |
-| Beats lost while armed | 0 | 0 | | r15, bench `workload` |
-| First path and 16 components | at most 1,100 core cycles | 468 cycles | | r15, bench `workload` |
-| Utilization (cells over core less macros) | 46%, set at the first RTL freeze; the outline stays fixed | 45.49% at the floorplan (the gates took the FIFO entries' enable logic out), 55.6% final | 46.05%, 54.5% final | r15, `make check-targets` (at most 46.5%), flow report |
-| Outline | 2:1, long side east-west, fixed at RTL freeze | die 2,276 x 1,138 um (2,590,088 um2), core 2,235.84 x 1,115.10 um | | r15, goal `die_area_um2` |
-| Static IR drop | 3% per rail | VDD 0.26%, VSS 0.19% (20.4 mW, typical corner) | 0.33%, 0.24% (36.2 mW) | r15, sign-off `ir`, `power` |
-| Clock slew | 150 ps at the typical corner | 81 ps | | r15, sign-off `clocks` |
-| Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r15, sign-off `routing`, `antenna` |
-| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at a release) and with the kit's extra rules, no marker | extra rules clean on eco1 of 1.1 (r12) | r15, sign-off `drc`, `lvs`; r16, `drc` with the extra rules |
-| Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.2% of the cells, 2.4% of the cell area), farthest cell 188.6 um | farthest cell 183.1 um | r15, `make check-spares` |
-| Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 57,807 synthesized (sign-off `size`), 77,010 placed | 59,034 and 75,757 | r15; r07, `make unit-sizes` |
+| Cell area | at most 953,700 um2 (release 1.3's goal) | 1,013,468 um2, **missed** (pending) | 1,059,733 um2 | r18, sign-off `placement`, goal `cell_area_um2`; `make area-table` |
+| Workload power | at most 28.9 mW, typical corner | 20.07 mW (sequential 9.62, clock 6.94, combinational 2.00, macros 1.51) | 20.44 mW | r18, sign-off `power`, goal `power_mw` |
+| core_clk setup | 137 MHz (7.299 ns), 3% uncertainty | +0.093 ns slack | +0.096 ns | r18, sign-off `slack` |
+| corr_clk, apb_pclk setup | 124.8 MHz, 50 MHz | +1.857 ns, +8.590 ns (flow's timing) | +1.809 ns, +9.423 ns | r18, `flow/report.tcl` |
+| Clock gate enables | met at the slow corner | not measured apart on this layout | worst +0.865 ns (r14) | r14, OpenSTA on the sign-off's parasitics |
+| Hold, every clock | 50 ps uncertainty, slow and fast | +0.046 ns slack (fast), +0.141 ns (slow) | +0.105 ns, +0.317 ns | r18, sign-off `slack` |
+| Scan shift mode | 25 MHz on every clock, `scan_en` timed | met (+0.655 ns setup); 16 chains shift | +0.659 ns | r18, sign-off `slack`; `make scan-shift` |
+| Port budgets | as the statement of work | met; tightest output `report_data` +1.760 ns | +1.012 ns | r18, sign-off `slack`, `sdc`, `constrained`, `clocks` |
+| Input rate | at least 499.2 MS/s | 499.25 MS/s | | r18, bench `workload` |
+| Beats lost while armed | 0 | 0 | | r18, bench `workload` |
+| First path and 16 components | at most 1,100 core cycles | 468 cycles | | r18, bench `workload` |
+| Utilization (cells over core less macros) | 46%, set at the first RTL freeze; the outline stays fixed | 44.88% at the floorplan, 53.2% final | 45.49%, 55.6% | r18, `make check-targets` (at most 46.5%), flow report |
+| Outline | 2:1, long side east-west, fixed at RTL freeze | die 2,276 x 1,138 um (2,590,088 um2), core 2,235.84 x 1,115.10 um; 46% at this size would need about 2,255 x 1,128 um | | r18, goal `die_area_um2` |
+| Static IR drop | 3% per rail | VDD 0.17%, VSS 0.20% (20.1 mW, typical corner) | 0.26%, 0.19% | r18, sign-off `ir`, `power` |
+| Clock slew | 150 ps at the typical corner | 94 ps | 81 ps | r18, sign-off `clocks` |
+| Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r18, sign-off `routing`, `antenna` |
+| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at this size); extra rules: see below | | r18, sign-off `drc`, `lvs` |
+| Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.45% of the cells, 2.50% of the cell area), farthest cell 186.0 um | 2.2%, 2.4%, 188.6 um | r18, `make check-spares` |
+| Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 55,969 synthesized (sign-off `size`), 70,413 placed | 57,807 and 77,010 | r18, `make unit-sizes` |
 
 The sign-off command runs the kit's main DRC decks without the extra
 rules at a release of this size. The extra rules (the sign-off command's
 `drc` check with `[decks] extra_rules = true`, `-D variant=extra_rules`)
-ran on the final GDS of all three revisions of release 1.2 outside the
-release run (run r16, 68 to 69 minutes each at 5 threads): no marker on
-the base, eco1 or eco2.
+ran on the final GDS of all three revisions outside the sign-off run
+(run r19).
 
 Targets and results: ECOs
 -------------------------
 
-Measured on run r15. Every target of the base holds for each revision
-with the same limits, the power goal included; the rest of the sign-off's
-figures are in `runs/signoff.csv`.
+Measured on run r18. Every target of the base holds for each revision
+with the same limits, the power goal included and the area goal open; the
+rest of the sign-off's figures are in `runs/signoff.csv`.
 
 | Target | Limit | eco1 | eco2 | Run |
 |---|---|---|---|---|
-| Cells added plus resized | eco1 none; eco2 at most 200 | 0 + 0 | 51 + 0 | r15, sign-off `frozen`, goal `eco_cells` |
-| Cells moved or removed | eco1 none; eco2 at most 400 moved | 0, 0 | 0, 0 | r15, sign-off `frozen`, goal `cells_moved` |
-| Cells and fill of the base (base layers) | eco1 unchanged | unchanged | | r15, sign-off `frozen` |
-| Spares used | | 86 | 5 flops | r15, `make check-spares` |
-| Nets routed again | | 161 | 138 | r15, sign-off `frozen` |
-| Masks changed | eco1 metal only | Via1, Metal2, Via2, Metal3, Via3, Metal4 (6) | Activ, GatPoly, Cont, Metal1 to Metal5 (12) | r15, `make ecoN-masks`; Via4 to TopMetal2 held by sign-off `frozen` on eco1 |
-| Ports, pins, outline, clock tree, base placement | unchanged | unchanged | unchanged | r15, sign-off `frozen` |
-| Macros, pins, grid against the base floorplan | unchanged | unchanged | unchanged | r15, `flow/check_targets.tcl` |
-| Equivalence to the patched RTL | proved | proved (two steps) | proved (two steps) | r15, `make eco1-equiv`, `make eco2-equiv` |
-| Workload power | at most 28.9 mW | 20.41 mW | 20.45 mW | r15, sign-off `power` |
-| core_clk setup, slow corner | 7.299 ns | +0.096 ns | +0.096 ns | r15, sign-off `slack` |
-| Hold, fast corner | 50 ps uncertainty | +0.105 ns | +0.105 ns | r15, sign-off `slack` |
-| Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r15, `make scan-shift`, `make xcheck` |
-| Static IR drop | 3% per rail | 0.26% | 0.26% | r15, sign-off `ir` |
-| DRC, LVS | clean | clean (main decks and extra rules) | clean (main decks and extra rules) | r15, sign-off `drc`, `lvs`; r16, extra rules |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, release | `SIGNOFF PASS`, release | r15 |
+| Cells added plus resized | eco1 none; eco2 at most 200 | 0 + 0 | 56 | r18, sign-off `frozen`, goal `eco_cells` |
+| Cells moved or removed | eco1 none; eco2 at most 400 moved | 0, 0 | 0, 0 | r18, sign-off `frozen`, goal `cells_moved` |
+| Cells and fill of the base (base layers) | eco1 unchanged | unchanged | | r18, sign-off `frozen` |
+| Spares used | | 83 | 5 flops | r18, `make check-spares` |
+| Nets routed again | | 137 | 123 | r18, flow log |
+| Masks changed | eco1 metal only | Via1, Metal2, Via2, Metal3, Via3, Metal4 (6) | Activ, GatPoly, Cont, Metal1 to Metal5 (12) | r18, `make ecoN-masks`; Via4 to TopMetal2 held by sign-off `frozen` on eco1 |
+| Ports, pins, outline, clock tree, base placement | unchanged | unchanged | unchanged | r18, sign-off `frozen` |
+| Macros, pins, grid against the base floorplan | unchanged | unchanged | unchanged | r18, `flow/check_targets.tcl` |
+| Equivalence to the patched RTL | proved | proved (two steps) | proved (two steps) | r18, `make eco1-equiv`, `make eco2-equiv` |
+| Workload power | at most 28.9 mW | 20.04 mW | 20.08 mW | r18, sign-off `power` |
+| Cell area | at most 953,700 um2 | 1,013,468 um2, missed | 1,013,994 um2, missed | r18, goal `cell_area_um2` |
+| core_clk setup, slow corner | 7.299 ns | +0.093 ns | +0.094 ns | r18, sign-off `slack` |
+| Hold, fast corner | 50 ps uncertainty | +0.046 ns | +0.046 ns | r18, sign-off `slack` |
+| Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r18, `make scan-shift`, `make xcheck` |
+| Static IR drop | 3% per rail | 0.20% | 0.20% | r18, sign-off `ir` |
+| DRC, LVS | clean | clean (main decks) | clean (main decks) | r18, sign-off `drc`, `lvs`; r19, extra rules |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (area goal) | `SIGNOFF OPEN` (area goal) | r18 |
 
 Open items
 ----------
 
-`signoff/pending` is empty: no target is missed. These stay open, each
-listed in the verification document, section Known weaknesses, or in the
-run records:
+`signoff/pending` holds one row: release 1.3's cell area goal, missed
+at 1,013,468 um2 against 953,700 um2 (specification, section Size, Area
+plan; run r18). Of the base's area, the synthesized logic and its scan
+flops take 855,426 um2 at the floorplan, and timing repair about 91,000
+um2 more, most of it buffers on the template fit's fan-out of shared taps
+and selects to eight phases under the fanout limit of 8. These also stay
+open, each listed in the verification document, section Known
+weaknesses, or in the run records:
 
-- Utilization at the floorplan is 45.49% in the outline fixed at the
-  first RTL freeze for 46%, since release 1.2's netlist is smaller; the
-  target check holds it to at most 46.5% and no longer from below.
-- The flow's own extraction gives long nets about 2.6 times less
-  resistance than the sign-off's (run r14), so the routed stage keeps
-  0.25 ns in hand under the sign-off's reading of the capacitance.
+- The shared tie cells of the macro pins stand where global placement
+  put them, up to 181 um from their pin edge, so 25 of the 60 tie nets run
+  over 300 um, partly on Metal5 over the macros. Sign-off's antenna,
+  routing and DRC checks pass on them; coupling onto them is not checked
+  (design review, row A2; run r18, trial x18).
+- Utilization at the floorplan is 44.88% in the outline fixed at the
+  first RTL freeze for 46%, since the netlist is smaller; the target check
+  holds it to at most 46.5% and no longer from below.
+- The flow reads setup 0.05 to 0.09 ns below sign-off on its worst paths,
+  and global routing reads them about 0.36 ns below the extraction, where
+  the repair still adds area (design review, row A1).
 - The sign-off command's own proof of the final netlist against the RTL
   rests on random cycles for part of its compare points; the project's
   `make equiv` (or `make ecoN-equiv`) and the sign-off's `equiv` check
@@ -194,12 +219,15 @@ their inputs changes.
 | `make eco1-masks`, `make eco2-masks` | The masks each revision changes from the base |
 | `make scan-enable-report` | Shift-mode slack and slew of the scan enable network |
 | `make signoff` | The base, both ECOs and their views from a clean build, then the sign-off command and the project's own checks on each revision (`SIGNOFF_RELEASE=1` for the release bars) |
+| `make area-table` | Cell area by unit, by function in the template fit and by what the layout adds (`AREA_BUILD=` another layout's folder) |
+| `make rc-compare` | The flow's wires and setup slack against sign-off's on a signed-off layout |
+| `make fit-compare` | A version of the template fit beside the frozen one, cycle by cycle (`FIT_COMPARE_NEW=`) |
 | `make ci` | The test command: what `.ci/run` runs |
 
 Testing
 -------
 
-The test command is `make ci` (about 5 minutes on 8 cores). It runs the
+The test command is `make ci` (about 7 minutes on 8 cores). It runs the
 reference model's self-tests, the sign-off command's `lock`, `design`,
 `bench`, `coverage` and `mutants` checks, the flow through placement with
 its checks, the equivalence proof of the synthesized netlist against the
