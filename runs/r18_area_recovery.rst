@@ -463,7 +463,8 @@ Change orders
 Not run
 -------
 
-The kit's extra DRC rules on the three final GDS are recorded in run r19.
+The kit's extra DRC rules ran on the three final GDS outside this run
+(run r19, no marker).
 The release bars (``--release``) were not applied: with the area goal
 open no revision can pass them. The long nets of the shared macro tie
 cells (design review, row A2) were not changed; sign-off's antenna,

@@ -16,7 +16,8 @@ IHP SG13G2: about 60,000 cells and eight SRAM macros at 137 MHz, with a
 orders were built and signed off in one `make signoff` from a clean
 checkout of commit b6305dc (run r18): each revision gives `SIGNOFF OPEN`,
 every check and goal passing but one, and every project check passed on
-each. The one open item is release 1.3's area goal: the base places
+each. The kit's extra DRC rules gave no marker on the three final GDS
+(run r19). The one open item is release 1.3's area goal: the base places
 1,013,468 um2 of cells against the goal of 953,700 um2, 4.4% below
 release 1.2 and 6.3% over the goal, listed in `signoff/pending` with its
 cause (specification, section Size, Area plan). The figures below come
@@ -107,7 +108,7 @@ command. Release 1.2's figure (run r15) is given where it moved.
 | Static IR drop | 3% per rail | VDD 0.17%, VSS 0.20% (20.1 mW, typical corner) | 0.26%, 0.19% | r18, sign-off `ir`, `power` |
 | Clock slew | 150 ps at the typical corner | 94 ps | 81 ps | r18, sign-off `clocks` |
 | Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r18, sign-off `routing`, `antenna` |
-| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at this size); extra rules: see below | | r18, sign-off `drc`, `lvs` |
+| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at this size) and with the kit's extra rules, no marker | | r18, sign-off `drc`, `lvs`; r19, `drc` with the extra rules |
 | Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.45% of the cells, 2.50% of the cell area), farthest cell 186.0 um | 2.2%, 2.4%, 188.6 um | r18, `make check-spares` |
 | Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 55,969 synthesized (sign-off `size`), 70,413 placed | 57,807 and 77,010 | r18, `make unit-sizes` |
 
@@ -115,7 +116,8 @@ The sign-off command runs the kit's main DRC decks without the extra
 rules at a release of this size. The extra rules (the sign-off command's
 `drc` check with `[decks] extra_rules = true`, `-D variant=extra_rules`)
 ran on the final GDS of all three revisions outside the sign-off run
-(run r19).
+(run r19, 72 minutes each at 5 threads): no marker on the base, eco1 or
+eco2.
 
 Targets and results: ECOs
 -------------------------
@@ -141,7 +143,7 @@ rest of the sign-off's figures are in `runs/signoff.csv`.
 | Hold, fast corner | 50 ps uncertainty | +0.046 ns | +0.046 ns | r18, sign-off `slack` |
 | Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r18, `make scan-shift`, `make xcheck` |
 | Static IR drop | 3% per rail | 0.20% | 0.20% | r18, sign-off `ir` |
-| DRC, LVS | clean | clean (main decks) | clean (main decks) | r18, sign-off `drc`, `lvs`; r19, extra rules |
+| DRC, LVS | clean | clean (main decks and extra rules) | clean (main decks and extra rules) | r18, sign-off `drc`, `lvs`; r19, extra rules |
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (area goal) | `SIGNOFF OPEN` (area goal) | r18 |
 
 Open items
