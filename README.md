@@ -13,10 +13,11 @@ IHP SG13G2: about 60,000 cells and eight SRAM macros at 137 MHz, with a
 ![Layout of cir_top](runs/images/layout.png)
 
 **Status: release 1.3 is not released.** Its base and both change
-orders were built and signed off in one `make signoff` from a clean
-checkout of commit b6305dc (run r18): each revision gives `SIGNOFF OPEN`,
-every check and goal passing but one, and every project check passed on
-each. The kit's extra DRC rules gave no marker on the three final GDS
+orders were built and run through the sign-off command in one `make
+signoff` from a clean checkout of commit b6305dc (run r18): each revision
+gives `SIGNOFF OPEN`, every check and goal passing but one, and every
+project check passed on each. The release bars (`SIGNOFF_RELEASE=1`) were
+not applied, since an open item fails them. The kit's extra DRC rules gave no marker on the three final GDS
 (run r19). The one open item is release 1.3's area goal: the base places
 1,013,468 um2 of cells against the goal of 953,700 um2, 4.4% below
 release 1.2 and 6.3% over the goal, listed in `signoff/pending` with its
