@@ -236,5 +236,8 @@ reference model's self-tests, the sign-off command's `lock`, `design`,
 its checks, the equivalence proof of the synthesized netlist against the
 RTL, the sign-off command's early checks on the placed DEF, and the
 project's floorplan and scan target check and its spare plan check on the
-placed design, each with a self-test on broken inputs. The sign-off command (`signoff`, installed on the machine) is a tool
+placed design, each with a self-test on broken inputs. `.ci/run` first
+stops with a plain message when the checkout's or the temporary folder's
+disk has less than 5 GB free (`CI_MIN_FREE_GB`), since a compile on a full
+disk fails with an unrelated message; it then installs its packages. The sign-off command (`signoff`, installed on the machine) is a tool
 that the project needs; only its `SIGNOFF PASS` counts as sign-off.
