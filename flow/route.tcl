@@ -193,6 +193,120 @@ if {$setup_slack < $routed_sizing_margin} {
 }
 file delete $spef_file
 
+# Give each run of constant macro pins a tie cell in front of it
+# Placement gives each run of up to 32 pins one tie cell, which global
+# placement pulls away from the pins: 25 of the 60 tie nets ran over 300 um
+# and the longest 1,028 um (run r18), long enough for coupling to lift a
+# constant test input of a macro. Here each run of pins within
+# macro_tie_span of each other gets a tie cell of its own, set in front of
+# the run's middle and legalized with every other cell held, and the
+# placement's tie cells go. The pins are constant, so no timed path changes.
+proc place_tie_runs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($::macro_tie_span * $dbu)}]
+  set offset [expr {round(($::macro_halo_y + $::row_height) * $dbu)}]
+  set old_nets {}
+  set old_ties {}
+  set runs {}
+  foreach net [$block getNets] {
+    if {![regexp {^macro_(low|high)_\d+$} [$net getName] -> polarity]} {
+      continue
+    }
+    lappend old_nets $net
+    $net setDoNotTouch 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend old_ties [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins [list [lindex [$iterm getAvgXY] 1] $iterm]
+      } else {
+        error "route: [$net getName] reaches [[$iterm getInst] getName], not a macro"
+      }
+    }
+    foreach entry [lsort -integer -index 0 $pins] {
+      set macro [[lindex $entry 1] getInst]
+      set key [list $polarity $macro]
+      if {[dict exists $runs $key] && [llength [lindex [dict get $runs $key] end]] < $::macro_tie_pins
+          && [lindex $entry 0] - [lindex [dict get $runs $key] end 0 0] <= $span} {
+        set list [dict get $runs $key]
+        lset list end [concat [lindex $list end] [list $entry]]
+        dict set runs $key $list
+      } else {
+        dict lappend runs $key [list $entry]
+      }
+    }
+  }
+  if {[llength $old_ties] == 0} {
+    error "route: no macro tie net found"
+  }
+
+  # Create the tie cells and move the pins onto their nets
+  set new_ties {}
+  set pins_moved 0
+  set index 0
+  dict for {key list} $runs {
+    lassign $key polarity macro
+    lassign [expr {$polarity eq "low" ? $::tie_low_cell : $::tie_high_cell}] master_name output_name
+    set master [[ord::get_db] findMaster $master_name]
+    set box [$macro getBBox]
+    foreach run [lsort -integer -index {0 0} $list] {
+      set x [expr {([lindex $run 0 0] + [lindex $run end 0]) / 2 - [$master getWidth] / 2}]
+      lassign [[lindex $run 0 1] getAvgXY] - - pin_y
+      set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+      set tie [odb::dbInst_create $block $master macro_tie_run_${polarity}_$index]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $block macro_run_${polarity}_$index]
+      [$tie findITerm $output_name] connect $net
+      foreach entry $run {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+        incr pins_moved
+      }
+      $net setDoNotTouch 1
+      lappend new_ties $tie
+      incr index
+    }
+  }
+
+  # Take away the placement's tie cells and their nets
+  foreach net $old_nets {
+    if {[llength [$net getITerms]] > 1} {
+      error "route: [$net getName] still has loads"
+    }
+    odb::dbNet_destroy $net
+  }
+  foreach tie [lsort -unique $old_ties] {
+    odb::dbInst_destroy $tie
+  }
+
+  # Legalize the new cells alone
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_ties $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  puts "route: [llength $new_ties] tie cells for $pins_moved constant macro pins in place of [llength [lsort -unique $old_ties]]"
+}
+global_route -start_incremental
+place_tie_runs
+global_route -end_incremental
+detailed_route -output_drc $drc_report \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer \
+  -droute_end_iter $droute_end_iteration
+connect_supplies
+
 # Route the nets that change order 1 taps no higher than Metal4
 # Each net loses its wires and one of its pins is joined again, so that the
 # incremental global route takes it up, and the router then routes it below

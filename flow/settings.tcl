@@ -165,8 +165,11 @@ set tie_high_cell {sg13g2_tiehi L_HI}
 # Tie cells of the macro pins
 # Each macro holds about 200 constant pins (test inputs, write masks, delay
 # selects), which got a tie cell a pin, 11,438 um2 in all (run r17). A run
-# of pins along the pin edge shares one tie cell.
+# of pins along the pin edge shares one tie cell in placement. Placement
+# pulls those cells away from the pins, so the routed design gives each run
+# of pins within macro_tie_span a tie cell of its own in front of it.
 set macro_tie_pins 32
+set macro_tie_span 64.0
 
 # Cells where change order 1 joins the design
 # Its AND gates on spares add about 0.5 ns after the crossing test, and the
