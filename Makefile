@@ -280,6 +280,8 @@ define signoff_revision
 	  timeout $(STAGE_TIMEOUT) $(PNR) flow/check_targets.tcl,$(1)_check_targets_final)
 	$(call signoff_step,$(1): spare plan on the final layout,$(SIGNOFF_MAKE) check-spares STAGE=$(1) \
 	  STAGE_DB=$(call revision_dir,$(1))/final/final.odb,$(1)_check_spares)
+	$(call signoff_step,$(1): constant macro pins on short tie nets,$(SIGNOFF_MAKE) check-ties \
+	  STAGE_DB=$(call revision_dir,$(1))/final/final.odb,$(1)_check_ties)
 	$(call signoff_step,$(1): scan shift through every chain,$(SIGNOFF_MAKE) scan-shift \
 	  NETSIM_NETLIST=$(call revision_dir,$(1))/final/final.v NETSIM_DIR=$(call revision_dir,$(1))/netsim,$(1)_scan_shift)
 	$(call signoff_step,$(1): four-state reset check,$(SIGNOFF_MAKE) xcheck \
@@ -338,6 +340,7 @@ clean:
 # Continuous integration and sign-off targets
 include ci.mk
 include spares.mk
+include ties.mk
 include tools/netsim.mk
 include tools/activity.mk
 include power.mk

@@ -47,6 +47,7 @@ ci:
 	$(call ci_step,target check on a broken layout,$(CI_MAKE) check-targets-selftest)
 	$(call ci_step,spare plan on the placed design,$(CI_MAKE) check-spares STAGE=placed)
 	$(call ci_step,spare check on broken layouts,$(CI_MAKE) check-spares-selftest STAGE=placed)
+	$(call ci_step,tie check on the placed design's shared tie cells,$(CI_MAKE) check-ties-selftest)
 	@echo "ci: all steps passed in $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/ci.start) )) s"
 
 ci-model:

@@ -219,6 +219,7 @@ their inputs changes.
 | `make eco1-views`, `make eco2-views` | Each revision's hand-off views |
 | `make eco1-equiv`, `make eco2-equiv` | Equivalence of each ECO netlist and its patched RTL |
 | `make check-spares` | The spare plan measured on a layout (`STAGE_DB=...` for an ECO's) |
+| `make check-ties` | Each tie net of constant macro pins within 120 um half-perimeter on a layout (`STAGE_DB=...` for an ECO's) |
 | `make eco1-masks`, `make eco2-masks` | The masks each revision changes from the base |
 | `make scan-enable-report` | Shift-mode slack and slew of the scan enable network |
 | `make signoff` | The base, both ECOs and their views from a clean build, then the sign-off command and the project's own checks on each revision (`SIGNOFF_RELEASE=1` for the release bars) |
@@ -236,7 +237,9 @@ reference model's self-tests, the sign-off command's `lock`, `design`,
 its checks, the equivalence proof of the synthesized netlist against the
 RTL, the sign-off command's early checks on the placed DEF, and the
 project's floorplan and scan target check and its spare plan check on the
-placed design, each with a self-test on broken inputs. `.ci/run` first
+placed design, each with a self-test on broken inputs, and the tie check
+of the constant macro pins, which must fail on the placed design's shared
+tie cells. `.ci/run` first
 stops with a plain message when the checkout's or the temporary folder's
 disk has less than 5 GB free (`CI_MIN_FREE_GB`), since a compile on a full
 disk fails with an unrelated message; it then installs its packages. The sign-off command (`signoff`, installed on the machine) is a tool
