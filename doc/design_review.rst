@@ -523,7 +523,9 @@ fit-compare`` also failed on a changed tie rule planted in the first and
 in the second round of the phase choice. Hold at the fast corner was at
 least +0.067 ns on the macro inputs and +0.046 ns in all, the macro
 clocks led their capture registers by at least 0.125 ns, and the read
-path kept +0.670 ns.
+path kept +0.670 ns. Row A6 came later, from reading the flow's worst
+path and the clock arrivals in sign-off's slow extraction of run r18's
+base; it was not part of that review.
 
 .. list-table::
    :header-rows: 1
@@ -555,12 +557,18 @@ path kept +0.670 ns.
        longest 1,028 um, 10,366 um of them on Metal5), where release 1.2's
        longest was 64 um. The plan gave the sharing no cost.
      - medium
-     - Tried, not kept: with the tie cells put back in front of their
-       pins after global placement, the routed design came out at
-       1,027,856 um2 and missed the clock by 0.229 ns in the flow. Open;
-       the tie nets are constant and sign-off's antenna, slew and DRC
-       checks pass on them, but coupling onto them is not checked.
-     - Run r18, trial x18; open item in the README.
+     - Fixed in the routing stage. Moving the tie cells after global
+       placement (1,027,856 um2, -0.229 ns in the flow, trial x18) or
+       fixing them before it (1,043,293 um2, trial x20) disturbed the
+       placement. The routed design now gives each run of pins within
+       64 um a tie cell of its own in front of the run, legalized with
+       every other cell held, and the placement's tie cells go: 136 tie
+       nets, the longest routed 142 um and spanning 92.9 um, none over
+       300 um, for 551 um2 and no change in slack (trial x21). ``make
+       check-ties`` holds each tie net to 120 um of half-perimeter on
+       every revision and fails on the placed design's shared ties.
+     - Run r20, trials x20 and x21; ``make check-ties`` in ``make
+       signoff`` and its self-test in CI.
    * - A3
      - The plan's measured figures rested on a layout whose sign-off had
        run only the slack and electrical checks, and run r18 had no record
@@ -583,3 +591,18 @@ path kept +0.670 ns.
      - low
      - Text corrected (section Memories).
      - Sign-off ``slack``.
+   * - A6
+     - Four of the fit's 16 lane-tap select registers
+       (``late_select`` 9, 10, 11 and 13) stand between two stacked
+       residual banks, where the flow hangs them on a channel clock buffer
+       below their leaf buffer. In sign-off's slow extraction of run r18
+       their clock arrives 0.19 ns after that of the other twelve, and
+       they launch the flow's worst path (``late_select[13]`` to
+       ``correlation_q[5][15]``, +0.033 ns), whose select fans out to a
+       lane's products in all eight phases.
+     - low
+     - Tried, not kept: the channel buffer fed from the leaf's own input
+       net, so that the sinks see one stage in place of two, gave
+       1,023,913 um2 at +0.032 ns against 1,013,468 um2 at +0.033 ns
+       (trial x19). Open; the late launch is paid for in repair area.
+     - Run r20, trial x19.

@@ -86,8 +86,8 @@ the two-tap rule. The die, core, macros, pins and power grid are the same
 in all three.
 
 These figures are release 1.2's, the current release. The layouts of
-release 1.3 (run r18, commit b6305dc) have the same ports, pins, outline,
-macros and grid and 4.4% less cell area, and give setup +0.093 ns, hold
+release 1.3 (run r20, commit bbc749f) have the same ports, pins, outline,
+macros and grid and 4.3% less cell area, and give setup +0.093 ns, hold
 +0.046 ns at the fast corner and 20.04 to 20.08 mW on the three
 revisions; they are not released, since release 1.3's area goal is open.
 

@@ -462,9 +462,11 @@ release 1.3 (run r18).
    * - Tie cells on macro pins (11,438)
      - Repair gave each of the 1,576 constant macro pins its own tie cell.
      - One tie cell for each run of 32 pins along a macro's pin edge,
-       held from repair.
+       held from repair. From run r20 the routed design gives each run
+       of pins within 64 um a tie cell of its own in front of it, since
+       global placement had pulled the shared ones up to 181 um away.
      - 11,000
-     - 435 (-11,003)
+     - 435 (-11,003); 987 from run r20 (136 cells)
      - None. A tie net's fanout is not limited, as for the spare cells'
        ties.
    * - Hold cells (22,199; 1,370 cells on scan inputs, 605 on macro inputs)
@@ -531,8 +533,10 @@ the fit, which take the pair's fan-out tree off the worst path
 (1,034,065 um2 and -0.72 ns), slack given to area in placement and
 repair (1,046,510 and 1,051,644 um2, both short of the clock), and
 placement estimates raised to what global routing reads (1,032,307 and
-1,039,833 um2). The miss stays listed in ``signoff/pending`` with this
-figure and cause.
+1,039,833 um2). With a tie cell for each short run of macro pins (run
+r20, 551 um2 more) the base comes to 1,014,019 um2, 4.3% below release
+1.2 and 60,319 um2 (6.3%) over the target. The miss stays listed in
+``signoff/pending`` with this figure and cause.
 
 The base fills 44.88% of the core less the macros at the floorplan
 (855,426 um2 of cells in 1,906,162 um2). The 2:1 die that would give 46% at

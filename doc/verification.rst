@@ -189,4 +189,8 @@ From release 1.3 the netlist comes from synthesis at its highest effort.
 passed on it (run r18); the template fit variants of the area trials were
 compared with the frozen fit by simulation alone (``make fit-compare``),
 and none of them is in the design. The shared tie cells of the macro pins
-drive nets of up to 1,028 um, and no check covers coupling onto them.
+drove nets of up to 1,028 um in run r18; from run r20 each run of pins
+within 64 um has its own tie cell, and ``make check-ties`` holds every tie
+net of macro pins to 120 um of half-perimeter on each revision (it fails
+on the placed design's shared tie cells, in CI). Coupling onto the tie
+nets is still not computed; the check bounds their length only.

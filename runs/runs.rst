@@ -231,6 +231,20 @@ run has a record beside this table.
      -
      -
      -
+   * - r20
+     - bbc749f (clean checkout)
+     - trials x19 to x21; a tie cell for each run of macro pins within
+       64 um on the routed design (longest tie net 142 um, was 1,030);
+       base 1.3, eco1 and eco2 with views, SIGNOFF OPEN on each (the cell
+       area goal), 20.07 / 20.04 / 20.08 mW
+     - +0.093 / +0.093 / +0.094 (sign-off)
+     - 0
+     - +0.142 / +0.046 on each (sign-off)
+     - 0
+     - 0
+     - 70,489 / 70,489 / 70,549 placed, 1,014,019 um2
+     - 44.88%
+     - 2,276 x 1,138
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the
