@@ -245,9 +245,22 @@ run has a record beside this table.
      - 70,489 / 70,489 / 70,549 placed, 1,014,019 um2
      - 44.88%
      - 2,276 x 1,138
+   * - r21
+     - bbc749f, on the r20 layouts
+     - the kit's extra DRC rules on the final GDS of base, eco1 and eco2
+       of run r20: no marker on any
+     -
+     -
+     -
+     -
+     - 0 (extra rules)
+     -
+     -
+     -
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the
 workload power of run r12 among the register groups; run r16 runs the
 kit's extra DRC rules on run r15's layouts; run r17 reads run r15's layout
-and sign-off outputs; run r19 runs the extra rules on run r18's layouts.
+and sign-off outputs; runs r19 and r21 run the extra rules on the layouts
+of runs r18 and r20.

@@ -14,15 +14,15 @@ IHP SG13G2: about 60,000 cells and eight SRAM macros at 137 MHz, with a
 
 **Status: release 1.3 is not released.** Its base and both change
 orders were built and run through the sign-off command in one `make
-signoff` from a clean checkout of commit b6305dc (run r18): each revision
+signoff` from a clean checkout of commit bbc749f (run r20): each revision
 gives `SIGNOFF OPEN`, every check and goal passing but one, and every
 project check passed on each. The release bars (`SIGNOFF_RELEASE=1`) were
-not applied, since an open item fails them. The kit's extra DRC rules gave no marker on the three final GDS
-(run r19). The one open item is release 1.3's area goal: the base places
-1,013,468 um2 of cells against the goal of 953,700 um2, 4.4% below
-release 1.2 and 6.3% over the goal, listed in `signoff/pending` with its
-cause (specification, section Size, Area plan). The figures below come
-from run r18 unless a row names another, and `runs/signoff.csv` holds
+not applied, since an open item fails them. The kit's extra DRC rules gave
+no marker on the three final GDS (run r21). The one open item is release
+1.3's area goal: the base places 1,014,019 um2 of cells against the goal
+of 953,700 um2, 4.3% below release 1.2 and 6.3% over the goal, listed in
+`signoff/pending` with its cause (specification, section Size, Area
+plan). The figures below come from run r20 unless a row names another, and `runs/signoff.csv` holds
 each revision's figures. The RTL stays frozen at commit a1f41bf.
 
 Release 1.2 (run r15, `SIGNOFF PASS` with the release bars on all three
@@ -39,24 +39,32 @@ Changes from release 1.2
   hold cells 22,199, clock tree 25,973, spares 25,311. The area plan
   (specification, section Size) recovers what the flow added beyond need:
 
-  | Class | Release 1.2 (r17) | Base 1.3 (r18) |
+  | Class | Release 1.2 (r17) | Base 1.3 (r20) |
   |---|---|---|
   | synthesized netlist (highest synthesis effort) | 782,778 um2 | 771,064 um2 |
-  | tie cells on macro pins (one a run of 32 pins) | 11,438 um2 | 435 um2 |
+  | tie cells on macro pins (one a run of pins within 64 um) | 11,438 um2 | 987 um2 |
   | hold cells (margins 0.03 to 0.05 ns) | 22,199 um2 | 10,353 um2 |
   | timing repair (buffers, rebuilt logic, sizing, design rules) | 103,021 um2 | 91,449 um2 |
-  | all cells (sign-off `cell_area_um2`) | 1,059,733 um2 | 1,013,468 um2 |
+  | all cells (sign-off `cell_area_um2`) | 1,059,733 um2 | 1,014,019 um2 |
 
-  | Revision | Release 1.2 (r15) | Release 1.3 (r18) |
+  | Revision | Release 1.2 (r15) | Release 1.3 (r20) |
   |---|---|---|
-  | base | 1,059,733 um2, 20.44 mW | 1,013,468 um2, 20.07 mW |
-  | eco1 | 1,059,733 um2, 20.41 mW | 1,013,468 um2, 20.04 mW |
-  | eco2 | 1,060,285 um2, 20.45 mW | 1,013,994 um2, 20.08 mW |
+  | base | 1,059,733 um2, 20.44 mW | 1,014,019 um2, 20.07 mW |
+  | eco1 | 1,059,733 um2, 20.41 mW | 1,014,019 um2, 20.04 mW |
+  | eco2 | 1,060,285 um2, 20.45 mW | 1,014,576 um2, 20.08 mW |
 
   Of the base's power, sequential 9.62, clock tree 6.94, combinational
   2.00 and macros 1.51 mW. No restructuring of the template fit came out
   smaller in synthesis, so the RTL stays frozen; three further attempts on
   the layout's repair were larger (run r18).
+- Tie cells of the macro pins. Global placement had pulled the shared
+  tie cells up to 181 um from their pins, so 25 of the 60 tie nets ran
+  over 300 um (the longest 1,030 um). The routed design now gives each
+  run of constant macro pins within 64 um a tie cell of its own in front
+  of it, with every other cell held: 136 tie nets, the longest 142 um,
+  for 551 um2 and no change in slack. `make check-ties` holds every tie
+  net of macro pins to 120 um of half-perimeter on each revision (run
+  r20).
 - The flow reads wires as sign-off does. The platform's wire script gave
   every cut 2 ohm where the technology and sign-off give 20, so the flow
   read long nets too fast and made up for it with a 5% late derate after
@@ -87,83 +95,88 @@ with its RTL and bench changes as a patch in `eco/`.
 Targets and results: base
 -------------------------
 
-Measured on run r18 at the slow corner (1.08 V, 125 C, 5% on-chip
+Measured on run r20 at the slow corner (1.08 V, 125 C, 5% on-chip
 variation) unless stated, with parasitics extracted by the sign-off
 command. Release 1.2's figure (run r15) is given where it moved.
 
 | Target | Specification | Measured | Release 1.2 | Run |
 |---|---|---|---|---|
-| Cell area | at most 953,700 um2 (release 1.3's goal) | 1,013,468 um2, **missed** (pending) | 1,059,733 um2 | r18, sign-off `placement`, goal `cell_area_um2`; `make area-table` |
-| Workload power | at most 28.9 mW, typical corner | 20.07 mW (sequential 9.62, clock 6.94, combinational 2.00, macros 1.51) | 20.44 mW | r18, sign-off `power`, goal `power_mw` |
-| core_clk setup | 137 MHz (7.299 ns), 3% uncertainty | +0.093 ns slack | +0.096 ns | r18, sign-off `slack` |
-| corr_clk, apb_pclk setup | 124.8 MHz, 50 MHz | +1.857 ns, +8.590 ns (flow's timing) | +1.809 ns, +9.423 ns | r18, `flow/report.tcl` |
+| Cell area | at most 953,700 um2 (release 1.3's goal) | 1,014,019 um2, **missed** (pending) | 1,059,733 um2 | r20, sign-off `placement`, goal `cell_area_um2`; `make area-table` |
+| Workload power | at most 28.9 mW, typical corner | 20.07 mW (sequential 9.62, clock 6.94, combinational 2.00, macros 1.51) | 20.44 mW | r20, sign-off `power`, goal `power_mw` |
+| core_clk setup | 137 MHz (7.299 ns), 3% uncertainty | +0.093 ns slack | +0.096 ns | r20, sign-off `slack` |
+| corr_clk, apb_pclk setup | 124.8 MHz, 50 MHz | +1.857 ns, +8.590 ns (flow's timing) | +1.809 ns, +9.423 ns | r20, `flow/report.tcl` |
 | Clock gate enables | met at the slow corner | not measured apart on this layout | worst +0.865 ns (r14) | r14, OpenSTA on the sign-off's parasitics |
-| Hold, every clock | 50 ps uncertainty, slow and fast | +0.046 ns slack (fast), +0.141 ns (slow) | +0.105 ns, +0.317 ns | r18, sign-off `slack` |
-| Scan shift mode | 25 MHz on every clock, `scan_en` timed | met (+0.655 ns setup); 16 chains shift | +0.659 ns | r18, sign-off `slack`; `make scan-shift` |
-| Port budgets | as the statement of work | met; tightest output `report_data` +1.760 ns | +1.012 ns | r18, sign-off `slack`, `sdc`, `constrained`, `clocks` |
-| Input rate | at least 499.2 MS/s | 499.25 MS/s | | r18, bench `workload` |
-| Beats lost while armed | 0 | 0 | | r18, bench `workload` |
-| First path and 16 components | at most 1,100 core cycles | 468 cycles | | r18, bench `workload` |
-| Utilization (cells over core less macros) | 46%, set at the first RTL freeze; the outline stays fixed | 44.88% at the floorplan, 53.2% final | 45.49%, 55.6% | r18, `make check-targets` (at most 46.5%), flow report |
-| Outline | 2:1, long side east-west, fixed at RTL freeze | die 2,276 x 1,138 um (2,590,088 um2), core 2,235.84 x 1,115.10 um; 46% at this size would need about 2,255 x 1,128 um | | r18, goal `die_area_um2` |
-| Static IR drop | 3% per rail | VDD 0.17%, VSS 0.20% (20.1 mW, typical corner) | 0.26%, 0.19% | r18, sign-off `ir`, `power` |
-| Clock slew | 150 ps at the typical corner | 94 ps | 81 ps | r18, sign-off `clocks` |
-| Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r18, sign-off `routing`, `antenna` |
-| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at this size) and with the kit's extra rules, no marker | | r18, sign-off `drc`, `lvs`; r19, `drc` with the extra rules |
-| Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.45% of the cells, 2.50% of the cell area), farthest cell 186.0 um | 2.2%, 2.4%, 188.6 um | r18, `make check-spares` |
-| Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 55,969 synthesized (sign-off `size`), 70,413 placed | 57,807 and 77,010 | r18, `make unit-sizes` |
+| Hold, every clock | 50 ps uncertainty, slow and fast | +0.046 ns slack (fast), +0.142 ns (slow) | +0.105 ns, +0.317 ns | r20, sign-off `slack` |
+| Scan shift mode | 25 MHz on every clock, `scan_en` timed | met (+0.655 ns setup); 16 chains shift | +0.659 ns | r20, sign-off `slack`; `make scan-shift` |
+| Port budgets | as the statement of work | met; tightest output `report_data` +1.760 ns | +1.012 ns | r20, sign-off `slack`, `sdc`, `constrained`, `clocks` |
+| Input rate | at least 499.2 MS/s | 499.25 MS/s | | r20, bench `workload` |
+| Beats lost while armed | 0 | 0 | | r20, bench `workload` |
+| First path and 16 components | at most 1,100 core cycles | 468 cycles | | r20, bench `workload` |
+| Utilization (cells over core less macros) | 46%, set at the first RTL freeze; the outline stays fixed | 44.88% at the floorplan, 53.2% final | 45.49%, 55.6% | r20, `make check-targets` (at most 46.5%), flow report |
+| Outline | 2:1, long side east-west, fixed at RTL freeze | die 2,276 x 1,138 um (2,590,088 um2), core 2,235.84 x 1,115.10 um; 46% at this size would need about 2,255 x 1,128 um | | r20, goal `die_area_um2` |
+| Static IR drop | 3% per rail | VDD 0.17%, VSS 0.20% (20.1 mW, typical corner) | 0.26%, 0.19% | r20, sign-off `ir`, `power` |
+| Clock slew | 150 ps at the typical corner | 94 ps | 81 ps | r20, sign-off `clocks` |
+| Routing layers | signals Metal1 to Metal5 | met, 0 router violations, 0 antenna faults | | r20, sign-off `routing`, `antenna` |
+| DRC, LVS | clean, no waiver | clean with the main decks (the sign-off's set at this size) and with the kit's extra rules, no marker | | r20, sign-off `drc`, `lvs`; r21, `drc` with the extra rules |
+| Spare plan | every cell within about 200 um of a cluster, about 2% of the cells | 1,728 spares (2.45% of the cells, 2.50% of the cell area), farthest cell 186.0 um | 2.2%, 2.4%, 188.6 um | r20, `make check-spares` |
+| Size | about 32,000 cells in the statement of work (an estimate); planned size about 60,000 (specification, section Size) | 55,969 synthesized (sign-off `size`), 70,489 placed | 57,807 and 77,010 | r20, `make unit-sizes` |
 
 The sign-off command runs the kit's main DRC decks without the extra
 rules at a release of this size. The extra rules (the sign-off command's
 `drc` check with `[decks] extra_rules = true`, `-D variant=extra_rules`)
 ran on the final GDS of all three revisions outside the sign-off run
-(run r19, 72 minutes each at 5 threads): no marker on the base, eco1 or
-eco2.
+(run r21, 70 to 73 minutes each at 4 threads): no marker on the base,
+eco1 or eco2.
 
 Targets and results: ECOs
 -------------------------
 
-Measured on run r18. Every target of the base holds for each revision
+Measured on run r20. Every target of the base holds for each revision
 with the same limits, the power goal included and the area goal open; the
 rest of the sign-off's figures are in `runs/signoff.csv`.
 
 | Target | Limit | eco1 | eco2 | Run |
 |---|---|---|---|---|
-| Cells added plus resized | eco1 none; eco2 at most 200 | 0 + 0 | 56 | r18, sign-off `frozen`, goal `eco_cells` |
-| Cells moved or removed | eco1 none; eco2 at most 400 moved | 0, 0 | 0, 0 | r18, sign-off `frozen`, goal `cells_moved` |
-| Cells and fill of the base (base layers) | eco1 unchanged | unchanged | | r18, sign-off `frozen` |
-| Spares used | | 83 | 5 flops | r18, `make check-spares` |
-| Nets routed again | | 137 | 123 | r18, flow log |
-| Masks changed | eco1 metal only | Via1, Metal2, Via2, Metal3, Via3, Metal4 (6) | Activ, GatPoly, Cont, Metal1 to Metal5 (12) | r18, `make ecoN-masks`; Via4 to TopMetal2 held by sign-off `frozen` on eco1 |
-| Ports, pins, outline, clock tree, base placement | unchanged | unchanged | unchanged | r18, sign-off `frozen` |
-| Macros, pins, grid against the base floorplan | unchanged | unchanged | unchanged | r18, `flow/check_targets.tcl` |
-| Equivalence to the patched RTL | proved | proved (two steps) | proved (two steps) | r18, `make eco1-equiv`, `make eco2-equiv` |
-| Workload power | at most 28.9 mW | 20.04 mW | 20.08 mW | r18, sign-off `power` |
-| Cell area | at most 953,700 um2 | 1,013,468 um2, missed | 1,013,994 um2, missed | r18, goal `cell_area_um2` |
-| core_clk setup, slow corner | 7.299 ns | +0.093 ns | +0.094 ns | r18, sign-off `slack` |
-| Hold, fast corner | 50 ps uncertainty | +0.046 ns | +0.046 ns | r18, sign-off `slack` |
-| Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r18, `make scan-shift`, `make xcheck` |
-| Static IR drop | 3% per rail | 0.20% | 0.20% | r18, sign-off `ir` |
-| DRC, LVS | clean | clean (main decks and extra rules) | clean (main decks and extra rules) | r18, sign-off `drc`, `lvs`; r19, extra rules |
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (area goal) | `SIGNOFF OPEN` (area goal) | r18 |
+| Cells added plus resized | eco1 none; eco2 at most 200 | 0 + 0 | 60 | r20, sign-off `frozen`, goal `eco_cells` |
+| Cells moved or removed | eco1 none; eco2 at most 400 moved | 0, 0 | 0, 0 | r20, sign-off `frozen`, goal `cells_moved` |
+| Cells and fill of the base (base layers) | eco1 unchanged | unchanged | | r20, sign-off `frozen` |
+| Spares used | | 83 | 5 flops | r20, `make check-spares` |
+| Nets routed again | | 137 | 131 | r20, flow log |
+| Masks changed | eco1 metal only | Via1, Metal2, Via2, Metal3, Via3, Metal4 (6) | Activ, GatPoly, Cont, Metal1 to Metal5 (12) | r20, `make ecoN-masks`; Via4 to TopMetal2 held by sign-off `frozen` on eco1 |
+| Ports, pins, outline, clock tree, base placement | unchanged | unchanged | unchanged | r20, sign-off `frozen` |
+| Macros, pins, grid against the base floorplan | unchanged | unchanged | unchanged | r20, `flow/check_targets.tcl` |
+| Equivalence to the patched RTL | proved | proved (two steps) | proved (two steps) | r20, `make eco1-equiv`, `make eco2-equiv` |
+| Workload power | at most 28.9 mW | 20.04 mW | 20.08 mW | r20, sign-off `power` |
+| Cell area | at most 953,700 um2 | 1,014,019 um2, missed | 1,014,576 um2, missed | r20, goal `cell_area_um2` |
+| core_clk setup, slow corner | 7.299 ns | +0.093 ns | +0.094 ns | r20, sign-off `slack` |
+| Hold, fast corner | 50 ps uncertainty | +0.046 ns | +0.046 ns | r20, sign-off `slack` |
+| Scan shift, four-state reset | 16 chains; no unknown control output | pass | pass | r20, `make scan-shift`, `make xcheck` |
+| Static IR drop | 3% per rail | 0.20% | 0.20% | r20, sign-off `ir` |
+| DRC, LVS | clean | clean (main decks and extra rules) | clean (main decks and extra rules) | r20, sign-off `drc`, `lvs`; r21, extra rules |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (area goal) | `SIGNOFF OPEN` (area goal) | r20 |
 
 Open items
 ----------
 
 `signoff/pending` holds one row: release 1.3's cell area goal, missed
-at 1,013,468 um2 against 953,700 um2 (specification, section Size, Area
-plan; run r18). Of the base's area, the synthesized logic and its scan
+at 1,014,019 um2 against 953,700 um2 (specification, section Size, Area
+plan; runs r18 and r20). Of the base's area, the synthesized logic and its scan
 flops take 855,426 um2 at the floorplan, and timing repair about 91,000
 um2 more, most of it buffers on the template fit's fan-out of shared taps
 and selects to eight phases under the fanout limit of 8. These also stay
 open, each listed in the verification document, section Known
 weaknesses, or in the run records:
 
-- The shared tie cells of the macro pins stand where global placement
-  put them, up to 181 um from their pin edge, so 25 of the 60 tie nets run
-  over 300 um, partly on Metal5 over the macros. Sign-off's antenna,
-  routing and DRC checks pass on them; coupling onto them is not checked
-  (design review, row A2; run r18, trial x18).
+- Coupling onto the tie nets of the macro pins is not computed. They are
+  short since run r20 (at most 142 um routed, 13.8 fF of coupling), but up
+  to 66% of a tie net's capacitance is coupling; `make check-ties` bounds
+  their length only (design review, row A2).
+- Four of the template fit's lane-tap select registers stand between two
+  stacked residual banks, on a channel clock buffer below their leaf, and
+  their clock arrives 0.19 ns after the other twelve; they launch the
+  flow's worst path, and the repair pays for it in area. Feeding the
+  channel buffer from a stage higher came out larger (design review, row
+  A6; run r20, trial x19).
 - Utilization at the floorplan is 44.88% in the outline fixed at the
   first RTL freeze for 46%, since the netlist is smaller; the target check
   holds it to at most 46.5% and no longer from below.
