@@ -22,8 +22,8 @@ no marker on the three final GDS (run r21). The one open item is release
 1.3's area goal: the base places 1,014,019 um2 of cells against the goal
 of 953,700 um2, 4.3% below release 1.2 and 6.3% over the goal, listed in
 `signoff/pending` with its cause (specification, section Size, Area
-plan). The figures below come from run r20 unless a row names another, and `runs/signoff.csv` holds
-each revision's figures. The RTL stays frozen at commit a1f41bf.
+plan). The figures below come from run r20 unless a row names another,
+and `runs/signoff.csv` holds each revision's figures. The RTL stays frozen at commit a1f41bf.
 
 Release 1.2 (run r15, `SIGNOFF PASS` with the release bars on all three
 revisions) is the current release and stays buildable from commit
@@ -39,7 +39,7 @@ Changes from release 1.2
   hold cells 22,199, clock tree 25,973, spares 25,311. The area plan
   (specification, section Size) recovers what the flow added beyond need:
 
-  | Class | Release 1.2 (r17) | Base 1.3 (r20) |
+  | Class | Release 1.2 (r17) | Base 1.3 (r18; tie cells and total r20) |
   |---|---|---|
   | synthesized netlist (highest synthesis effort) | 782,778 um2 | 771,064 um2 |
   | tie cells on macro pins (one a run of pins within 64 um) | 11,438 um2 | 987 um2 |
