@@ -262,8 +262,10 @@ APB
 
 The slave follows AMBA APB with wait states and error responses and
 without byte strobes. Each transfer is carried into the core clock domain
-by a request and acknowledge handshake, so a transfer normally takes four
-to six ``apb_pclk`` cycles in the access phase. A read of the CIR can wait
+by a request and acknowledge handshake, so a transfer takes four to six
+``apb_pclk`` cycles in the access phase, and up to two more when it starts
+less than four cycles after the previous transfer ended, since that
+handshake must first return to zero. A read of the CIR can wait
 longer, because it uses only core cycles in which the accumulator has no
 beat to process (at least one core cycle in every twelve).
 
@@ -274,9 +276,9 @@ cases:
   the core has carried the transfer out. The bridge sees a core reset
   within three ``apb_pclk`` cycles of its assertion and then ends the
   transfer at once, without waiting for the core;
-* the transfer starts less than two ``apb_pclk`` cycles after the end of a
-  core reset. One that starts four or more cycles after it is carried
-  out, and in between either can happen;
+* the transfer starts less than two ``apb_pclk`` cycles after
+  ``core_rst_n`` is released. One that starts four or more cycles after it
+  is carried out, and in between either can happen;
 * the address is not in the register map;
 * a write to a setting, the template or a gain while a measurement runs
   (from an accepted arm until its search ends);
@@ -474,8 +476,9 @@ An accepted arm sets ``ARMED`` and selects the slot other than
 symbol has been added, ``ARMED`` clears, ``READOUT_SLOT`` switches to the
 new slot, and the search starts on it with ``SEARCHING`` set. When the
 search ends, ``SEARCHING`` clears, ``DONE`` is set, and ``THRESHOLD``,
-``COMPONENTS`` and ``FIRST_PATH_VALID`` hold its results. ``REPORT_PENDING``
-is set from the first record until the last record has been taken.
+``COMPONENTS`` and ``FIRST_PATH_VALID`` hold its results. Until then they
+keep the previous search's values. ``REPORT_PENDING`` is set from the first
+record until the last record has been taken.
 
 Where requests meet
 -------------------
@@ -535,7 +538,11 @@ Resets
      - ``pass_out`` is zero, ``DROP_COUNT`` clears, and both sides of the ingest
        FIFO are emptied. An accumulation that is armed (waiting for its burst or
        accumulating) ends: ``ARMED`` clears, ``ABORTED`` is set, no search runs, and
-       ``READOUT_SLOT`` keeps the last finished CIR. A search or report already
+       ``READOUT_SLOT`` keeps the last finished CIR. An arm accepted while
+       ``corr_rst_n`` is asserted ends the same way at once, and so can one
+       accepted less than three ``corr_clk`` plus three ``core_clk`` cycles
+       after its release. ``ARMED`` clears and ``ABORTED`` is set within five
+       ``core_clk`` cycles of the assertion. A search or report already
        under way is not affected
    * - ``apb_presetn``
      - 80 ns (four ``apb_pclk`` cycles)
@@ -544,11 +551,13 @@ Resets
        core or has no effect. Core registers keep their values
 
 Each domain leaves reset two cycles of its own clock after its reset
-port is released, through its reset synchronizer. An APB transfer that
-starts while the bridge is still in reset waits with ``apb_pready`` low.
-The bridge then takes it as if it had started when the bridge left reset,
-so the rules of the APB section apply from that cycle. When the core and
-APB resets end together, such a transfer is carried out. After a core reset, the first arm can be written
+port is released, through its reset synchronizer. The bridge takes a
+transfer from the fifth rising edge of ``apb_pclk`` after ``apb_presetn``
+is released. One that starts earlier, in reset included, waits with
+``apb_pready`` low and is taken as if it had started at that edge, so the
+rules of the APB section, the three cycles in which the bridge sees a core
+reset included, apply from then. So one that waits for an APB reset
+released no earlier than ``core_rst_n`` is carried out. After a core reset, the first arm can be written
 as soon as the APB bridge no longer answers with ``apb_pslverr``, and
 correlator beats are taken from the first burst that starts after the
 correlator side has seen that arm.
