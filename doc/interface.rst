@@ -103,7 +103,8 @@ last beat of the last symbol are dropped.
 ``DROP_COUNT`` counts beats with ``corr_valid`` high that arrive while the
 correlator side takes beats and the ingest FIFO is full. In normal
 operation it stays at zero, because the core reads the FIFO in every
-cycle.
+cycle. A beat dropped less than one ``corr_clk`` cycle before ``core_rst_n``
+is asserted can go uncounted, and a core reset never adds to the count.
 
 Pass-through
 ------------
@@ -478,7 +479,10 @@ new slot, and the search starts on it with ``SEARCHING`` set. When the
 search ends, ``SEARCHING`` clears, ``DONE`` is set, and ``THRESHOLD``,
 ``COMPONENTS`` and ``FIRST_PATH_VALID`` hold its results. Until then they
 keep the previous search's values. ``REPORT_PENDING`` is set from the first
-record until the last record has been taken.
+record until the last record has been taken. Each of these changes, like
+the end of an accumulation by a correlator reset (section Resets), takes
+effect at one ``core_clk`` edge, so a ``STATUS`` read shows all of it or
+none of it.
 
 Where requests meet
 -------------------
@@ -541,7 +545,7 @@ Resets
        ``READOUT_SLOT`` keeps the last finished CIR. An arm accepted while
        ``corr_rst_n`` is asserted ends the same way at once, and so can one
        accepted less than three ``corr_clk`` plus three ``core_clk`` cycles
-       after its release. ``ARMED`` clears and ``ABORTED`` is set within five
+       after its release. ``ARMED`` clears and ``ABORTED`` is set within four
        ``core_clk`` cycles of the assertion. A search or report already
        under way is not affected
    * - ``apb_presetn``
@@ -557,7 +561,9 @@ is released. One that starts earlier, in reset included, waits with
 ``apb_pready`` low and is taken as if it had started at that edge, so the
 rules of the APB section, the three cycles in which the bridge sees a core
 reset included, apply from then. So one that waits for an APB reset
-released no earlier than ``core_rst_n`` is carried out. After a core reset, the first arm can be written
+released no earlier than ``core_rst_n`` is carried out. An APB reset that
+cuts a transfer short leaves no answer behind in the core, so the next
+transfer gets its own outcome. After a core reset, the first arm can be written
 as soon as the APB bridge no longer answers with ``apb_pslverr``, and
 correlator beats are taken from the first burst that starts after the
 correlator side has seen that arm.

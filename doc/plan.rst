@@ -651,9 +651,19 @@ sees the reset no later than the pointer's jump to zero and never reads
 an entry twice. No core register is cleared asynchronously by
 ``corr_rst_n``.
 
+A drop is flagged in a flop that the write side's reset clears, and the
+drop counter, which only ``corr_rst_n`` clears, counts from that flop. The
+full test reads flops whose asynchronous clears arrive at slightly
+different instants, so at a core reset alone it can read full for a
+moment, while a flop under that clear only falls to zero.
+
 The APB handshake is four-phase, and the bridge raises a request only
-while the synchronized acknowledge is low, so a handshake that an APB
-reset cuts short completes in order. The address and write data are held
+while the synchronized acknowledge is low. The core acknowledges an access
+only if its request stayed up until the access ended. An APB reset drops
+the request of a CIR read that waits in the core, and the next transfer's
+request can already be up when that read ends, so the read then ends
+without an acknowledge and the core takes the next request afresh. The
+address and write data are held
 in registers without a reset, so they are stable while the core samples
 them.
 

@@ -46,6 +46,10 @@ module cir_accumulator (
   assign last_symbol = {1'b0, symbol_index} == cfg_symbol_count - 11'd1;
   assign last_take   = take && last_beat && last_symbol;
 
+  // Abort on a correlator reset, unless every beat is in. The flag is set
+  // at the edge that clears ARMED, so no STATUS read sees neither.
+  assign aborted = writer_reset && armed && !finishing;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed        <= 1'b0;
@@ -56,10 +60,8 @@ module cir_accumulator (
       symbol_index <= '0;
       finish_pipe  <= '0;
       readout_slot <= 1'b1;
-      aborted      <= 1'b0;
       acc_done     <= 1'b0;
     end else begin
-      aborted     <= 1'b0;
       acc_done    <= 1'b0;
       finish_pipe <= {finish_pipe[1:0], last_take};
 
@@ -91,23 +93,21 @@ module cir_accumulator (
 
       // end once the last write is on port B
       if (finish_pipe[2]) begin
-        readout_slot <= !readout_slot;
-        acc_done     <= 1'b1;
+        acc_done <= 1'b1;
       end
 
-      // Keep ARMED through the acc_done cycle, since SEARCHING rises only in
-      // the cycle after it and BUSY must not drop in between.
+      // Switch the slot as ARMED clears, in the acc_done cycle, since
+      // SEARCHING rises at the same edge and BUSY must not drop in between.
       if (acc_done) begin
-        armed     <= 1'b0;
-        started   <= 1'b0;
-        finishing <= 1'b0;
+        armed        <= 1'b0;
+        started      <= 1'b0;
+        finishing    <= 1'b0;
+        readout_slot <= !readout_slot;
       end
 
-      // abort on a correlator reset, unless every beat is in
-      if (writer_reset && armed && !finishing) begin
+      if (aborted) begin
         armed   <= 1'b0;
         started <= 1'b0;
-        aborted <= 1'b1;
       end
     end
   end

@@ -164,7 +164,7 @@ module cir_apb_bridge (
   );
 
   logic busy;
-
+  logic request_lost;
   logic ready_delay;
 
   assign access            = request_sync && !acknowledge && !busy;
@@ -178,14 +178,20 @@ module cir_apb_bridge (
       ready_delay    <= 1'b0;
       core_ready     <= 1'b0;
       busy           <= 1'b0;
+      request_lost   <= 1'b0;
       acknowledge    <= 1'b0;
     end else begin
       // Raise core_ready three core cycles after the reset ends, so that a
       // transfer that starts less than two APB cycles later is refused.
-      ready_delay <= 1'b1;
-      core_ready  <= ready_delay;
-      busy       <= (busy || access) && !access_done;
-      if (access_done) begin
+      ready_delay  <= 1'b1;
+      core_ready   <= ready_delay;
+      busy         <= (busy || access) && !access_done;
+      request_lost <= (busy || access) && !access_done && (request_lost || !request_sync);
+
+      // Acknowledge only an access whose request stayed up. An APB reset
+      // drops the request of a CIR read that waits in the core, and the
+      // next transfer's request may already be up when that read ends.
+      if (access_done && request_sync && !request_lost) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;

@@ -110,6 +110,7 @@ module cir_ingest_fifo (
 
   // Drop counter
 
+  logic        dropped;
   logic [15:0] drop_gray;
   logic [15:0] drop_binary;
   logic [15:0] drop_binary_next;
@@ -123,11 +124,24 @@ module cir_ingest_fifo (
   assign drop_binary      = gray_to_binary(drop_gray);
   assign drop_binary_next = drop_binary + 16'd1;
 
+  // Register the drop under the write side's reset
+  // The full test reads flops that write_rst_n clears at slightly different
+  // instants, so at a core reset alone it can flag a drop for a moment. This
+  // flop only falls to 0 under that clear, and the counter, which only the
+  // correlator reset clears, counts from it.
+  always_ff @(posedge corr_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= drop;
+    end
+  end
+
   // count in Gray code so that the core can sample it
   always_ff @(posedge corr_clk or negedge drop_rst_n) begin
     if (!drop_rst_n) begin
       drop_gray <= '0;
-    end else if (drop) begin
+    end else if (dropped) begin
       drop_gray <= drop_binary_next ^ (drop_binary_next >> 1);
     end
   end

@@ -89,15 +89,16 @@ module cir_search_control #(
   assign loop_end       = (state == LOOP) && subtract_last_write;
   assign last_component = (component_count + {4'd0, amplitude_ready}) == 5'(MAX_COMPONENTS);
 
+  // DONE is set at the edge that clears SEARCHING and loads the results
+  assign search_done = state == FINISH;
+
   // Step through the search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       searching   <= 1'b0;
-      search_done <= 1'b0;
       first_scan  <= 1'b0;
     end else begin
-      search_done <= 1'b0;
       case (state)
         IDLE: begin
           if (acc_done) begin
@@ -123,9 +124,8 @@ module cir_search_control #(
           end
         end
         FINISH: begin
-          state       <= IDLE;
-          searching   <= 1'b0;
-          search_done <= 1'b1;
+          state     <= IDLE;
+          searching <= 1'b0;
         end
         default: begin
           state <= IDLE;
