@@ -38,7 +38,8 @@ module cir_apb_bridge (
   logic        core_ready;
   logic        core_ready_sync;
   logic        irq_sync;
-  logic [1:0]  wake;
+  logic        awake;
+  logic        accepting;
   logic        take;
   logic        hold_write;
   logic [11:2] hold_address;
@@ -69,9 +70,11 @@ module cir_apb_bridge (
     .q    (irq_sync)
   );
 
-  // A transfer waits for wake[1], two cycles after the reset, because the
-  // synchronized core state is not valid before then.
-  assign take = state == IDLE && psel && wake[1];
+  // Take a transfer in IDLE from two cycles after the reset, since the
+  // synchronized core state is not valid before then. accepting is a flop
+  // that the reset clears, so that take only falls at an APB reset and the
+  // held transfer, which the core may still read, is never reloaded then.
+  assign take = accepting && psel;
 
   // hold the transfer for the core
   always_ff @(posedge apb_clk) begin
@@ -84,22 +87,26 @@ module cir_apb_bridge (
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      state   <= IDLE;
-      wake    <= '0;
-      request <= 1'b0;
-      pready  <= 1'b0;
-      pslverr <= 1'b0;
-      prdata  <= '0;
-      irq     <= 1'b0;
+      state     <= IDLE;
+      awake     <= 1'b0;
+      accepting <= 1'b0;
+      request   <= 1'b0;
+      pready    <= 1'b0;
+      pslverr   <= 1'b0;
+      prdata    <= '0;
+      irq       <= 1'b0;
     end else begin
-      wake    <= {wake[0], 1'b1};
-      irq     <= irq_sync;
-      pready  <= 1'b0;
-      pslverr <= 1'b0;
-      prdata  <= '0;
+      awake     <= 1'b1;
+      accepting <= 1'b0;
+      irq       <= irq_sync;
+      pready    <= 1'b0;
+      pslverr   <= 1'b0;
+      prdata    <= '0;
       case (state)
         IDLE: begin
+          accepting <= awake;
           if (take) begin
+            accepting <= 1'b0;
             if (!core_ready_sync) begin
               pready  <= 1'b1;
               pslverr <= 1'b1;
@@ -144,11 +151,13 @@ module cir_apb_bridge (
         end
 
         RESPOND: begin
-          state <= IDLE;
+          state     <= IDLE;
+          accepting <= awake;
         end
 
         default: begin
-          state <= IDLE;
+          state     <= IDLE;
+          accepting <= awake;
         end
       endcase
     end
