@@ -64,7 +64,7 @@ export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS CLOCK_GATE_CELL DONT_USE_CELLS KEE
 export LEF_FILES := $(TECH_LEF) $(CELL_LEFS)
 export SLOW_LIB_FILES := $(SLOW_LIBS)
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/eco_margin.tcl
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/spef.tcl flow/eco_margin.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/regions.tcl flow/spares.tcl flow/spare_sites.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl flow/macro_clocks.tcl
@@ -183,7 +183,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_LIBS_slow := $(SLOW_LIBS)
 VIEW_LIBS_typical := $(TYPICAL_LIBS)
 VIEW_LIBS_fast := $(FAST_LIBS)
-VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl
+VIEW_SCRIPTS := flow/settings.tcl flow/spef.tcl flow/views.tcl
 VIEW_FILES := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .lef .v .spef) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)

@@ -137,7 +137,13 @@ views at the slow, typical and fast corners, the final Verilog netlist,
 the SPEF, and the constraints of both modes. The Liberty views are written
 from the routed layout, one corner per session, from constraints without
 the input driving cells, so that the chip's own drivers are not counted
-twice. Take the views of the revision that the chip carries; the LEF
+twice. The SPEF holds the extraction at its own values. Sign-off and the
+Liberty views read it with its capacitance scaled 1.12 times at the slow
+corner and 0.88 times at the fast corner, and as it is at the typical
+corner. Read it the same way in chip timing, for example through a copy
+whose ``*C_UNIT`` line is scaled for each corner, or the block's boundary
+paths are timed lighter than they were signed off. Take the views of the
+revision that the chip carries; the LEF
 abstracts of the three are the same at the pins. ``make eco1`` and ``make
 eco2`` leave each revision's database and GDS in its ``final/`` folder.
 

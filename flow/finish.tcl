@@ -27,6 +27,7 @@ write_verilog -remove_cells $fill_cells $final_dir/final.v
 write_verilog -include_pwr_gnd $final_dir/final_physical.v
 
 # Write the parasitics
-# The extraction rules hold one model, so one SPEF serves every corner.
+# The file holds the extraction's own values. Every corner reads it with
+# its capacitance scaled (extraction_cap_scales), as sign-off does.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $final_dir/final.spef

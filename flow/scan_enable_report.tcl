@@ -7,7 +7,9 @@ read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_SPEF)
+foreach {corner scale} $extraction_cap_scales {
+  read_scaled_spef $::env(STAGE_SPEF) $corner $scale
+}
 
 # Collect the network from the port to the scan enables
 # The network is every net reached from the port through buffers and

@@ -310,6 +310,9 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # at sign-off, so the routed stage's last sizing, the reports and the ECOs
 # read it as sign-off does.
 set extraction_cap_scales {slow 1.12 fast 0.88}
+# The hand-off timing views read it the same way, the typical corner at
+# the extraction's own values.
+set view_cap_scales [dict merge {typical 1.0} $extraction_cap_scales]
 set derate_early 0.95
 set derate_late 1.05
 

@@ -1,6 +1,7 @@
 # Views and settings shared by every stage
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spef.tcl]
 set_thread_count $::env(THREADS)
 
 # Read the technology, cells and macros
@@ -47,19 +48,8 @@ proc read_extracted {spef_file} {
   set_timing_derate -late $::derate_late
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $spef_file
-  set file [open $spef_file]
-  set text [read $file]
-  close $file
   foreach {corner scale} $::extraction_cap_scales {
-    set scaled [file rootname $spef_file]_$corner.spef
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]} {
-      error "read_extracted: no *C_UNIT 1 PF line in $spef_file"
-    }
-    set file [open $scaled w]
-    puts -nonewline $file $corner_text
-    close $file
-    read_spef -corner $corner $scaled
-    file delete $scaled
+    read_scaled_spef $spef_file $corner $scale
   }
 }
 

@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spef.tcl]
 set_thread_count $::env(THREADS)
 set view $::env(VIEW)
 set output $::env(VIEW_FILE)
@@ -36,7 +37,7 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $build_dir/final/final.spef
+    read_scaled_spef $build_dir/final/final.spef $corner [dict get $view_cap_scales $corner]
     write_timing_model -corner $corner -library_name ${design}_$corner $output
   }
   sdc {
@@ -44,7 +45,7 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $build_dir/final/final.spef
+    read_scaled_spef $build_dir/final/final.spef $corner [dict get $view_cap_scales $corner]
     write_sdc $output
   }
   default {
