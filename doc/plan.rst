@@ -519,8 +519,8 @@ they save, and the registered winner misses the clock by 0.37 ns. The
 products are already at the widths that the value bounds need (24 bits
 for 16 x 8, 27 bits for a sum of eight, since -128 x -32768 = 2**22), and
 the search loop's cycle table stays as it is, so the products cannot be
-shared over more cycles. The RTL therefore stays frozen at commit
-a1f41bf.
+shared over more cycles. The area plan therefore leaves the RTL as it
+is.
 
 The recoveries above bring the base to 1,013,468 um2, 4.4% below release
 1.2 and 59,768 um2 (6.3%) over the target. Of that figure the

@@ -176,8 +176,7 @@ and the bench cannot tell a gate held open from one that closes. In the
 default draw a mutant that removes the reset of the residual store's read
 registers of bank 3 survives: every reader of those registers waits for
 a bank access, whose capture loads them, so their reset value never
-reaches a port. The bench is locked at its release 1.1 content, so no test
-was added for it. Change
+reaches a port, and no test at the ports can catch it. Change
 order 1's timing on spares rests on a margin that the base flow repairs
 into the paths through the crossing test, and on spare buffers beside
 those crossing outputs that have one within 60 um (run r12); in release

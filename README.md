@@ -193,8 +193,8 @@ weaknesses, or in the run records:
 - Two mutants of the default draw survive in the base, which no port can
   show: the noise-floor `threshold_valid` stuck at 1 (run r04), and a
   residual read register of bank 3 without its reset, which every reader
-  reloads by a bank access first. The bench is locked at release 1.1, so
-  no test was added. A gate held open is not seen at the ports either.
+  reloads by a bank access first, so no test at the ports can catch
+  either. A gate held open is not seen at the ports either.
 - In eco2, a clear that loses to a saturation in the same cycle cannot be
   told apart at the ports; that rule rests on the RTL and the proof.
 - All three revisions read the same `ID` register.
