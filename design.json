@@ -78,6 +78,7 @@
       "+test=edges",
       "+test=arming",
       "+test=readout",
+      "+test=apb_reset_cut",
       "+test=reset_core",
       "+test=reset_corr",
       "+test=reset_apb",

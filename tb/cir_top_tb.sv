@@ -2100,6 +2100,141 @@ module cir_top_tb;
     note($sformatf("%0d random transfers ... ok", stress_transfers));
   endtask
 
+  // Order of events at the ports
+
+  localparam int CUT_ROUNDS = 24;
+
+  // An APB reset cuts a CIR read that waits in the core, and the next transfer must get its own outcome
+  task automatic test_apb_reset_cut();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [63:0] records [$];
+    bit error;
+    bit aborted;
+    int kind;
+    int tap;
+    int waited;
+    int errors_before;
+    int missed;
+    realtime offset;
+    string what;
+    string follow [3];
+    follow = '{"read of ID", "write of IRQ_ENABLE", "locked write of THRESHOLD_FACTOR"};
+
+    // A 128-tap noise region keeps the read waiting for about 100 core cycles
+    load_case("sym496");
+    configure_case();
+    write_setting(5, 32'd128);
+    missed = 0;
+    for (int round = 0; round < CUT_ROUNDS; round++) begin
+      errors_before = error_count;
+      kind = round % 3;
+      offset = 10.23 + 3.1 * round;
+      what = $sformatf("round %0d, APB reset %0.2f ns into the access phase of a CIR read, then a %s", round,
+                       offset - 10.0, follow[kind]);
+      prepare_case("sym496", 1'b0);
+      start_burst();
+      wait (drive_index == drive_total - 1);
+
+      // Read a tap 12 APB cycles after the last beat, and reset the APB side in its access phase
+      apb_idle(12);
+      tap = $urandom_range(0, symbol_taps() - 1);
+      fork
+        begin
+          apb_transfer(1'b0, ADDR_CIR + 12'(4 * tap), 32'd0, data, error, aborted);
+          if (!aborted && (error || data !== case_mem[CW_CIR + tap]))
+            fail($sformatf("%s: the CIR read of tap %0d ended with pslverr %0d and %h", what, tap, error, data));
+        end
+        begin
+          @(negedge apb_pclk);
+          #(offset);
+          pulse_apb_reset();
+        end
+      join
+
+      // The first transfer after the reset
+      case (kind)
+        0: begin
+          apb_transfer(1'b0, ADDR_ID, 32'd0, data, error, aborted);
+          if (aborted || error || data !== ID_VALUE)
+            fail($sformatf("%s: ID reads %h with pslverr %0d after %0d wait cycles, expected %h", what, data,
+                           error, apb_wait_cycles, ID_VALUE));
+        end
+        1: begin
+          value = (irq_enable_model + 32'd1) % 32'd4;
+          apb_transfer(1'b1, ADDR_IRQ_ENABLE, value, data, error, aborted);
+          waited = apb_wait_cycles;
+          if (aborted || error)
+            fail($sformatf("%s: the write of %0d ended with pslverr %0d", what, value, error));
+          reg_read(ADDR_IRQ_ENABLE, data);
+          if (data !== value)
+            fail($sformatf("%s: the write of %0d ended without pslverr after %0d wait cycles, but IRQ_ENABLE reads %0d",
+                           what, value, waited, data));
+          irq_enable_model = data;
+        end
+        default: begin
+          value = setting_model[6] ^ 32'h55;
+          apb_transfer(1'b1, ADDR_THRESHOLD_FACTOR, value, data, error, aborted);
+          waited = apb_wait_cycles;
+          reg_read(ADDR_STATUS, status);
+          if (!status[ST_SEARCHING])
+            fail($sformatf("%s: STATUS %h, the search ended before the write could be judged", what, status));
+          else if (aborted || !error)
+            fail($sformatf("%s: the write of %0d during the search ended with pslverr %0d after %0d wait cycles, expected 1",
+                           what, value, error, waited));
+          reg_read(ADDR_THRESHOLD_FACTOR, data);
+          if (data !== setting_model[6]) begin
+            fail($sformatf("%s: THRESHOLD_FACTOR reads %0d, expected %0d", what, data, setting_model[6]));
+            setting_model[6] = data;
+          end
+        end
+      endcase
+
+      // The measurement ends normally
+      wait_burst_end();
+      readout_slot_model = 1 - readout_slot_model;
+      collect_report(case_first_record, records);
+      check_record_sequence(records, what);
+      model_from_records(records);
+      check_irq_done();
+      reg_expect(ADDR_STATUS, status_expected(0, 0, 0, 1, 0, 0), {what, ": STATUS"}, ~STATUS_FLAGS | (1 << ST_DONE));
+      check_cir(1'b0, symbol_taps(), 2, what);
+      if (error_count != errors_before)
+        missed++;
+      note($sformatf("%s ... %s", what, error_count == errors_before ? "ok" : "FAILED"));
+    end
+    note($sformatf("APB reset across a waiting CIR read ... %0d of %0d rounds failed", missed, CUT_ROUNDS));
+  endtask
+
+  // Order tests that one entry of the run list can take in turn
+  string order_test_names [1] = '{"apb_reset_cut"};
+  string order_tests [$];
+
+  // Split a comma-separated list of order tests, false if a name is unknown
+  function automatic bit take_order_tests(string list);
+    string name;
+    bit found;
+    order_tests.delete();
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        found = 1'b0;
+        foreach (order_test_names[j])
+          if (order_test_names[j] == name)
+            found = 1'b1;
+        if (!found) begin
+          order_tests.delete();
+          return 1'b0;
+        end
+        order_tests.push_back(name);
+        name = "";
+      end else
+        name = {name, list.substr(i, i)};
+    end
+    return 1'b1;
+  endfunction
+
   // Main
 
   bit reset_done = 1'b0;
@@ -2118,6 +2253,8 @@ module cir_top_tb;
     foreach (test_names[i])
       if (test_names[i] == test_name)
         known = 1'b1;
+    if (!known)
+      known = take_order_tests(test_name);
     $display("%s: start, seed %0d, core clock %0d ps", test_name, seed, core_high_ps + core_low_ps);
     if (!known) begin
       fail($sformatf("unknown test %s", test_name));
@@ -2226,6 +2363,21 @@ module cir_top_tb;
     end
     $finish;
   endtask
+
+  // Order tests of a list run in turn, each under its own name
+  initial begin : run_order_tests
+    string list;
+    wait (reset_done);
+    if (order_tests.size() > 0) begin
+      list = test_name;
+      foreach (order_tests[i]) begin
+        test_name = order_tests[i];
+        test_apb_reset_cut();
+      end
+      test_name = list;
+      finish_run();
+    end
+  end
 
   // Watchdog
   initial begin : watchdog
