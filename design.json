@@ -78,7 +78,7 @@
       "+test=edges",
       "+test=arming",
       "+test=readout",
-      "+test=apb_reset_cut",
+      "+test=apb_reset_cut,status_slot,status_done,status_abort",
       "+test=reset_core",
       "+test=reset_corr",
       "+test=reset_apb",

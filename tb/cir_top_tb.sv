@@ -2103,6 +2103,61 @@ module cir_top_tb;
   // Order of events at the ports
 
   localparam int CUT_ROUNDS = 24;
+  localparam int SLOT_ROUNDS = 90;
+  localparam int DONE_ROUNDS = 92;
+  localparam int ABORT_ROUNDS = 60;
+  localparam real SLOT_FROM_NS = -40.0;
+  localparam real DONE_FROM_NS = -100.0;
+  localparam real ORDER_STEP_NS = 2.0;
+
+  int apb_low_saved = 10000;
+  logic [31:0] status_words [$];
+  realtime status_times [$];
+
+  function automatic bit busy_consistent(logic [31:0] status);
+    return status[ST_BUSY] === |status[2:0];
+  endfunction
+
+  // Start STATUS reads one after another, the first taken at the given time
+  // The APB clock stays low longer before that edge, so that a read can be
+  // placed at any fine offset from an event in another clock domain.
+  task automatic read_status_from(realtime target, int count);
+    logic [31:0] data;
+    status_words.delete();
+    status_times.delete();
+    @(posedge apb_pclk);
+    while (target - $realtime > 2.0 * apb_period())
+      @(posedge apb_pclk);
+    if (target - $realtime < apb_period()) begin
+      fail($sformatf("STATUS reads cannot be taken at %t, %0.2f ns after an APB edge", target, target - $realtime));
+      return;
+    end
+    apb_low_saved = apb_low_ps;
+    apb_low_ps = int'((target - $realtime) * 1000.0) - apb_high_ps;
+    fork
+      begin
+        @(negedge apb_pclk);
+        apb_low_ps = apb_low_saved;
+      end
+    join_none
+    repeat (count) begin
+      reg_read(ADDR_STATUS, data);
+      status_words.push_back(data);
+      status_times.push_back(apb_start_time);
+    end
+    if (status_times[0] < target - 0.002 || status_times[0] > target + 0.002)
+      fail($sformatf("the first STATUS read was taken at %t, not at %t", status_times[0], target));
+  endtask
+
+  // Time at which the last beat of a burst without gaps is sampled, called as its first beat is driven
+  function automatic realtime last_beat_due();
+    return $realtime + corr_low_ps / 1000.0 + (drive_total - 1) * corr_period();
+  endfunction
+
+  task automatic check_last_beat(realtime due, string what);
+    if (last_beat_time < due - 0.002 || last_beat_time > due + 0.002)
+      fail($sformatf("%s: the last beat was sampled at %t, not at %t", what, last_beat_time, due));
+  endtask
 
   // An APB reset cuts a CIR read that waits in the core, and the next transfer must get its own outcome
   task automatic test_apb_reset_cut();
@@ -2207,8 +2262,250 @@ module cir_top_tb;
     note($sformatf("APB reset across a waiting CIR read ... %0d of %0d rounds failed", missed, CUT_ROUNDS));
   endtask
 
+  // The end of an accumulation is one event in STATUS
+  task automatic test_status_slot();
+    logic [31:0] status;
+    realtime due;
+    int old_slot;
+    int errors_before;
+    int missed;
+    int first_armed;
+    int first_ended;
+    string what;
+
+    load_case("sym_min");
+    configure_case();
+    missed = 0;
+    first_armed = 0;
+    first_ended = 0;
+    for (int round = 0; round < SLOT_ROUNDS; round++) begin
+      errors_before = error_count;
+      prepare_case("sym_min", 1'b0);
+      old_slot = readout_slot_model;
+      start_burst();
+      due = last_beat_due();
+
+      // Two reads, the first stepped across the end of the accumulation
+      read_status_from(due + SLOT_FROM_NS + ORDER_STEP_NS * round, 2);
+      wait_burst_end();
+      check_last_beat(due, $sformatf("round %0d", round));
+      foreach (status_words[i]) begin
+        status = status_words[i];
+        what = $sformatf("round %0d, STATUS read taken %0.2f ns after the last beat", round, status_times[i] - due);
+        if (!busy_consistent(status))
+          fail($sformatf("%s: STATUS %h, BUSY is not the OR of bits 0 to 2", what, status));
+        if (status[ST_ARMED]) begin
+          if (status[ST_READOUT_SLOT] !== old_slot[0])
+            fail($sformatf("%s: STATUS %h shows READOUT_SLOT %0d, the slot being accumulated, while ARMED is set",
+                           what, status, status[ST_READOUT_SLOT]));
+          if (status[ST_SEARCHING])
+            fail($sformatf("%s: STATUS %h shows ARMED and SEARCHING together", what, status));
+        end else begin
+          if (status[ST_READOUT_SLOT] === old_slot[0])
+            fail($sformatf("%s: STATUS %h shows ARMED clear with the old READOUT_SLOT %0d", what, status,
+                           old_slot));
+          if (!status[ST_SEARCHING] && !status[ST_DONE])
+            fail($sformatf("%s: STATUS %h shows ARMED clear before SEARCHING is set", what, status));
+        end
+      end
+      if (status_words[0][ST_ARMED])
+        first_armed++;
+      else
+        first_ended++;
+      if (status_words[1][ST_ARMED])
+        fail($sformatf("round %0d: STATUS %h, still ARMED %0.2f ns after the last beat", round, status_words[1],
+                       status_times[1] - due));
+
+      finish_case(2, 1'b1);
+      if (error_count != errors_before)
+        missed++;
+      note($sformatf("round %0d, STATUS %h at %0.2f ns and %h at %0.2f ns after the last beat ... %s", round,
+                     status_words[0], status_times[0] - due, status_words[1], status_times[1] - due,
+                     error_count == errors_before ? "ok" : "FAILED"));
+    end
+
+    // The sweep is of use only if the first read falls on both sides of the event
+    if (first_armed == 0 || first_ended == 0)
+      fail($sformatf("the first read showed ARMED in %0d rounds and the end in %0d, so it never crossed the event",
+                     first_armed, first_ended));
+    note($sformatf("end of accumulation ... %0d of %0d rounds failed", missed, SLOT_ROUNDS));
+  endtask
+
+  // The end of a search is one event in STATUS
+  task automatic test_status_done();
+    logic [31:0] status;
+    logic [63:0] records [$];
+    realtime due;
+    realtime search_ns [2];
+    logic [7:0] factor [2];
+    int old_components;
+    bit old_first_path;
+    int choice;
+    int errors_before;
+    int missed;
+    int first_searching;
+    int first_ended;
+    string what;
+
+    // Two threshold factors, so that each search changes COMPONENTS and FIRST_PATH_VALID
+    load_case("sym_min");
+    configure_case();
+    factor = '{setting_model[6][7:0], 8'd255};
+    missed = 0;
+    first_searching = 0;
+    first_ended = 0;
+    for (int round = 0; round < DONE_ROUNDS; round++) begin
+      errors_before = error_count;
+      status_words.delete();
+      choice = round % 2;
+      write_setting(6, {24'd0, factor[choice]});
+      prepare_case("sym_min", 1'b0);
+      old_components = components_model;
+      old_first_path = first_path_model;
+      start_burst();
+      due = last_beat_due();
+
+      // The first round of each factor measures the search, later ones read STATUS across its end
+      if (round >= 2)
+        read_status_from(due + search_ns[choice] + DONE_FROM_NS + ORDER_STEP_NS * round, 2);
+      wait_burst_end();
+      check_last_beat(due, $sformatf("round %0d", round));
+      readout_slot_model = 1 - readout_slot_model;
+      collect_report(case_first_record, records);
+      what = $sformatf("round %0d, threshold factor %0d", round, factor[choice]);
+      check_record_sequence(records, what);
+      if (choice == 0)
+        compare_records(records, what);
+      model_from_records(records);
+      if (round < 2)
+        search_ns[choice] = measured_cycles * core_period();
+      if (round == 1 && components_model == old_components && first_path_model == old_first_path)
+        fail($sformatf("both threshold factors find %0d components, so new results cannot be told from old",
+                       components_model));
+
+      foreach (status_words[i]) begin
+        status = status_words[i];
+        what = $sformatf("round %0d, STATUS read taken %0.2f ns before the last record", round,
+                         due + search_ns[choice] - status_times[i]);
+        if (!busy_consistent(status))
+          fail($sformatf("%s: STATUS %h, BUSY is not the OR of bits 0 to 2", what, status));
+        if (status[ST_ARMED])
+          fail($sformatf("%s: STATUS %h shows ARMED after the last beat", what, status));
+        else if (status[ST_SEARCHING]) begin
+          if (status[ST_DONE])
+            fail($sformatf("%s: STATUS %h shows DONE while SEARCHING is set", what, status));
+          if (status[20:16] !== 5'(old_components) || status[ST_FIRST_PATH] !== old_first_path)
+            fail($sformatf("%s: STATUS %h shows the new COMPONENTS %0d or FIRST_PATH_VALID %0d while SEARCHING is set",
+                           what, status, status[20:16], status[ST_FIRST_PATH]));
+        end else begin
+          if (!status[ST_DONE])
+            fail($sformatf("%s: STATUS %h shows the search ended (SEARCHING clear) with DONE clear", what, status));
+          if (status[20:16] !== 5'(components_model) || status[ST_FIRST_PATH] !== first_path_model)
+            fail($sformatf("%s: STATUS %h shows SEARCHING clear with COMPONENTS %0d and FIRST_PATH_VALID %0d, expected %0d and %0d",
+                           what, status, status[20:16], status[ST_FIRST_PATH], components_model, first_path_model));
+        end
+      end
+      if (round >= 2) begin
+        if (status_words[0][ST_SEARCHING])
+          first_searching++;
+        else
+          first_ended++;
+        if (status_words[1][ST_SEARCHING])
+          fail($sformatf("round %0d: STATUS %h, still SEARCHING at the last read", round, status_words[1]));
+      end
+      reg_expect(ADDR_STATUS, status_expected(0, 0, 0, 1, 0, 0), $sformatf("round %0d: STATUS", round),
+                 ~STATUS_FLAGS | (1 << ST_DONE));
+
+      if (error_count != errors_before)
+        missed++;
+      if (round < 2)
+        note($sformatf("round %0d, factor %0d ... %0d components, last record %0.1f ns after the last beat", round,
+                       factor[choice], components_model, search_ns[choice]));
+      else
+        note($sformatf("round %0d, factor %0d, STATUS %h and %h from %0.2f ns before the last record ... %s", round,
+                       factor[choice], status_words[0], status_words[1], due + search_ns[choice] - status_times[0],
+                       error_count == errors_before ? "ok" : "FAILED"));
+    end
+    write_setting(6, {24'd0, factor[0]});
+
+    if (first_searching == 0 || first_ended == 0)
+      fail($sformatf("the first read showed SEARCHING in %0d rounds and the end in %0d, so it never crossed the event",
+                     first_searching, first_ended));
+    note($sformatf("end of search ... %0d of %0d rounds failed", missed, DONE_ROUNDS));
+  endtask
+
+  // An abort by the correlator reset is one event in STATUS
+  task automatic test_status_abort();
+    logic [31:0] status;
+    realtime offset;
+    int errors_before;
+    int missed;
+    int seen_armed;
+    int seen_aborted;
+    string what;
+
+    load_case("sym_min");
+    configure_case();
+    missed = 0;
+    seen_armed = 0;
+    seen_aborted = 0;
+    for (int round = 0; round < ABORT_ROUNDS; round++) begin
+      errors_before = error_count;
+      offset = 0.43 + 1.0 * round - apb_period();
+      prepare_case("sym_min", 1'b0);
+      start_burst();
+      wait (beats_offered >= 10 + round % 21);
+
+      // A STATUS read with the correlator reset stepped across its core sample
+      // The read is set up one APB cycle after the reference edge, so that the
+      // reset can also come before it.
+      records_at_reset = records_taken.size();
+      fork
+        begin
+          @(negedge apb_pclk);
+          reg_read(ADDR_STATUS, status);
+        end
+        begin
+          @(negedge apb_pclk);
+          #(offset + apb_period());
+          pulse_corr_reset();
+        end
+      join
+      what = $sformatf("round %0d, correlator reset at %0.2f ns from the setup of a STATUS read, %0d beats in", round,
+                       offset, 10 + round % 21);
+      if (!busy_consistent(status))
+        fail($sformatf("%s: STATUS %h, BUSY is not the OR of bits 0 to 2", what, status));
+      if (status[ST_SEARCHING] || status[ST_DONE])
+        fail($sformatf("%s: STATUS %h shows a search", what, status));
+      if (!status[ST_ARMED] && !status[ST_ABORTED])
+        fail($sformatf("%s: STATUS %h shows neither ARMED nor ABORTED", what, status));
+      else if (status[ST_ARMED] && status[ST_ABORTED])
+        fail($sformatf("%s: STATUS %h shows ARMED and ABORTED together", what, status));
+      else if (status[ST_ARMED])
+        seen_armed++;
+      else
+        seen_aborted++;
+
+      // Aborted, with no search and the readout slot kept
+      wait_burst_end();
+      wait_core_cycles(10);
+      reg_expect(ADDR_STATUS, status_expected(0, 0, 0, 0, 0, 1), {what, ": STATUS after the abort"});
+      wait_core_cycles(200);
+      expect_no_records_since(records_at_reset, what);
+      clear_flags();
+      if (error_count != errors_before)
+        missed++;
+      note($sformatf("%s: STATUS %h ... %s", what, status, error_count == errors_before ? "ok" : "FAILED"));
+    end
+
+    if (seen_armed == 0 || seen_aborted == 0)
+      fail($sformatf("the racing read showed ARMED in %0d rounds and ABORTED in %0d, so it never crossed the abort",
+                     seen_armed, seen_aborted));
+    note($sformatf("abort by the correlator reset ... %0d of %0d rounds failed", missed, ABORT_ROUNDS));
+  endtask
+
   // Order tests that one entry of the run list can take in turn
-  string order_test_names [1] = '{"apb_reset_cut"};
+  string order_test_names [4] = '{"apb_reset_cut", "status_slot", "status_done", "status_abort"};
   string order_tests [$];
 
   // Split a comma-separated list of order tests, false if a name is unknown
@@ -2372,7 +2669,12 @@ module cir_top_tb;
       list = test_name;
       foreach (order_tests[i]) begin
         test_name = order_tests[i];
-        test_apb_reset_cut();
+        case (test_name)
+          "apb_reset_cut": test_apb_reset_cut();
+          "status_slot": test_status_slot();
+          "status_done": test_status_done();
+          default: test_status_abort();
+        endcase
       end
       test_name = list;
       finish_run();
