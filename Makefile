@@ -347,6 +347,7 @@ include power.mk
 include eco.mk
 include tools/eco_equiv.mk
 include fit_compare.mk
+include drop_reset.mk
 include area.mk
 include rc.mk
 
