@@ -39,6 +39,7 @@ ci:
 	@mkdir -p $(BUILD_DIR)
 	@date +%s > $(BUILD_DIR)/ci.start
 	$(call ci_step,model self-tests,$(CI_MAKE) ci-model)
+	$(call ci_step,drop counter across a core reset,$(CI_MAKE) check-drop-reset)
 	$(call ci_step,function sign-off,$(CI_MAKE) ci-function)
 	$(call ci_step,flow through global placement,$(CI_MAKE) ci-flow)
 	$(call ci_step,equivalence of the synthesized netlist,$(CI_MAKE) equiv)
