@@ -70,6 +70,21 @@ Verilator, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
        APB read and the last beat's FIFO crossing
    * - ``stress``
      - Random APB traffic with known outcomes during two measurements
+   * - ``apb_reset_cut``, ``status_slot``, ``status_done``, ``status_abort``
+     - The order of events at the ports, in one run that takes the four in
+       turn. An APB reset at 24 points of the first four access cycles of a
+       CIR read that waits for the noise estimate and window copy, followed by
+       a read of ``ID``, a write of ``IRQ_ENABLE`` or a refused locked write,
+       each of which must get its own outcome. Then ``STATUS`` reads stepped
+       in 2 ns across the end of an accumulation and the end of a search, and
+       in 1 ns across an abort by ``corr_rst_n``, each of which must show as
+       one event
+
+A ``+test=`` argument may list these four order tests, separated by
+commas, since the sign-off takes at most twelve runs. You can also run
+each one alone by its name. The ``STATUS`` reads of ``status_slot`` and
+``status_done`` are placed by stretching one low phase of ``apb_pclk``,
+so that a read can start at any offset from an event in the core.
 
 In every cycle of every run the bench checks that ``report_data`` is zero
 while ``report_valid`` is low and holds while it waits, that APB responses
@@ -85,7 +100,8 @@ Revisions
 ---------
 
 Each revision's patch replaces the bench's case folder and adds one run,
-so each bench has twelve runs. The eco1 bench reads
+so each revision's bench has thirteen runs, one more than the sign-off
+takes. The eco1 bench reads
 ``tests/cases/eco1/``, the base cases with expectations under the two-tap
 rule, and its ``crossing`` run plays the directed cases (isolated taps,
 pairs in a word, across a word and across a group, a pair that leaves the
@@ -133,6 +149,10 @@ cover what it does not:
        wrong clock, a north gap without ``corr_clk`` spares and one flop
        beyond reach of every spare flop of its clock
      - ``make check-spares check-spares-selftest``
+   * - Drop counter across a core reset whose clear reaches the read pointer
+       synchronizer before the write pointer, just before a ``corr_clk``
+       edge, with the write pointer at 8 and a burst under way
+     - ``make check-drop-reset``
    * - Shift-mode slack and slew of the scan enable network (a report)
      - ``make scan-enable-report``
    * - Workload power by register group, with each group's share of the
@@ -165,6 +185,12 @@ mutant of the default draw falls in the new logic of either revision; the
 directed runs were seen to fail on hand-made faults of it (a partner
 across a group stuck, a rescan start without its step back, a flag that
 is not sticky, ignores Q or one lane, raises ``irq`` or is not reset).
+
+In Verilator the first failed check ends a run, so a run of several
+order tests shows the first miss alone. The four-state simulator goes on
+after a miss and prints every failed round. ``make check-drop-reset``
+models the skew of one reset at one edge by forcing the synchronizer, and
+does not search for other skews.
 
 The spare check's self-test fails on a missing cluster, a flop on the
 wrong clock, a clock with no spare flop and a flop beyond reach of the
