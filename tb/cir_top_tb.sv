@@ -2100,6 +2100,438 @@ module cir_top_tb;
     note($sformatf("%0d random transfers ... ok", stress_transfers));
   endtask
 
+  // Order of events at the ports
+
+  localparam int CUT_ROUNDS = 24;
+  localparam int SLOT_ROUNDS = 90;
+  localparam int DONE_ROUNDS = 92;
+  localparam int ABORT_ROUNDS = 60;
+  localparam real SLOT_FROM_NS = -40.0;
+  localparam real DONE_FROM_NS = -100.0;
+  localparam real ORDER_STEP_NS = 2.0;
+
+  int apb_low_saved = 10000;
+  logic [31:0] status_words [$];
+  realtime status_times [$];
+
+  function automatic bit busy_consistent(logic [31:0] status);
+    return status[ST_BUSY] === |status[2:0];
+  endfunction
+
+  // Start STATUS reads one after another, the first taken at the given time
+  // The APB clock stays low longer before that edge, so that a read can be
+  // placed at any fine offset from an event in another clock domain.
+  task automatic read_status_from(realtime target, int count);
+    logic [31:0] data;
+    status_words.delete();
+    status_times.delete();
+    @(posedge apb_pclk);
+    while (target - $realtime > 2.0 * apb_period())
+      @(posedge apb_pclk);
+    if (target - $realtime < apb_period()) begin
+      fail($sformatf("STATUS reads cannot be taken at %t, %0.2f ns after an APB edge", target, target - $realtime));
+      return;
+    end
+    apb_low_saved = apb_low_ps;
+    apb_low_ps = int'((target - $realtime) * 1000.0) - apb_high_ps;
+    fork
+      begin
+        @(negedge apb_pclk);
+        apb_low_ps = apb_low_saved;
+      end
+    join_none
+    repeat (count) begin
+      reg_read(ADDR_STATUS, data);
+      status_words.push_back(data);
+      status_times.push_back(apb_start_time);
+    end
+    if (status_times[0] < target - 0.002 || status_times[0] > target + 0.002)
+      fail($sformatf("the first STATUS read was taken at %t, not at %t", status_times[0], target));
+  endtask
+
+  // Time at which the last beat of a burst without gaps is sampled, called as its first beat is driven
+  function automatic realtime last_beat_due();
+    return $realtime + corr_low_ps / 1000.0 + (drive_total - 1) * corr_period();
+  endfunction
+
+  task automatic check_last_beat(realtime due, string what);
+    if (last_beat_time < due - 0.002 || last_beat_time > due + 0.002)
+      fail($sformatf("%s: the last beat was sampled at %t, not at %t", what, last_beat_time, due));
+  endtask
+
+  // An APB reset cuts a CIR read that waits in the core, and the next transfer must get its own outcome
+  task automatic test_apb_reset_cut();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [63:0] records [$];
+    bit error;
+    bit aborted;
+    int kind;
+    int tap;
+    int waited;
+    int errors_before;
+    int missed;
+    realtime offset;
+    string what;
+    string follow [3];
+    follow = '{"read of ID", "write of IRQ_ENABLE", "locked write of THRESHOLD_FACTOR"};
+
+    // A 128-tap noise region keeps the read waiting for about 100 core cycles
+    load_case("sym496");
+    configure_case();
+    write_setting(5, 32'd128);
+    missed = 0;
+    for (int round = 0; round < CUT_ROUNDS; round++) begin
+      errors_before = error_count;
+      kind = round % 3;
+      offset = 10.23 + 3.1 * round;
+      what = $sformatf("round %0d, APB reset %0.2f ns into the access phase of a CIR read, then a %s", round,
+                       offset - 10.0, follow[kind]);
+      prepare_case("sym496", 1'b0);
+      start_burst();
+      wait (drive_index == drive_total - 1);
+
+      // Read a tap 12 APB cycles after the last beat, and reset the APB side in its access phase
+      apb_idle(12);
+      tap = $urandom_range(0, symbol_taps() - 1);
+      fork
+        begin
+          apb_transfer(1'b0, ADDR_CIR + 12'(4 * tap), 32'd0, data, error, aborted);
+          if (!aborted && (error || data !== case_mem[CW_CIR + tap]))
+            fail($sformatf("%s: the CIR read of tap %0d ended with pslverr %0d and %h", what, tap, error, data));
+        end
+        begin
+          @(negedge apb_pclk);
+          #(offset);
+          pulse_apb_reset();
+        end
+      join
+
+      // The first transfer after the reset
+      case (kind)
+        0: begin
+          apb_transfer(1'b0, ADDR_ID, 32'd0, data, error, aborted);
+          if (aborted || error || data !== ID_VALUE)
+            fail($sformatf("%s: ID reads %h with pslverr %0d after %0d wait cycles, expected %h", what, data,
+                           error, apb_wait_cycles, ID_VALUE));
+        end
+        1: begin
+          value = (irq_enable_model + 32'd1) % 32'd4;
+          apb_transfer(1'b1, ADDR_IRQ_ENABLE, value, data, error, aborted);
+          waited = apb_wait_cycles;
+          if (aborted || error)
+            fail($sformatf("%s: the write of %0d ended with pslverr %0d", what, value, error));
+          reg_read(ADDR_IRQ_ENABLE, data);
+          if (data !== value)
+            fail($sformatf("%s: the write of %0d ended without pslverr after %0d wait cycles, but IRQ_ENABLE reads %0d",
+                           what, value, waited, data));
+          irq_enable_model = data;
+        end
+        default: begin
+          value = setting_model[6] ^ 32'h55;
+          apb_transfer(1'b1, ADDR_THRESHOLD_FACTOR, value, data, error, aborted);
+          waited = apb_wait_cycles;
+          reg_read(ADDR_STATUS, status);
+          if (!status[ST_SEARCHING])
+            fail($sformatf("%s: STATUS %h, the search ended before the write could be judged", what, status));
+          else if (aborted || !error)
+            fail($sformatf("%s: the write of %0d during the search ended with pslverr %0d after %0d wait cycles, expected 1",
+                           what, value, error, waited));
+          reg_read(ADDR_THRESHOLD_FACTOR, data);
+          if (data !== setting_model[6]) begin
+            fail($sformatf("%s: THRESHOLD_FACTOR reads %0d, expected %0d", what, data, setting_model[6]));
+            setting_model[6] = data;
+          end
+        end
+      endcase
+
+      // The measurement ends normally
+      wait_burst_end();
+      readout_slot_model = 1 - readout_slot_model;
+      collect_report(case_first_record, records);
+      check_record_sequence(records, what);
+      model_from_records(records);
+      check_irq_done();
+      reg_expect(ADDR_STATUS, status_expected(0, 0, 0, 1, 0, 0), {what, ": STATUS"}, ~STATUS_FLAGS | (1 << ST_DONE));
+      check_cir(1'b0, symbol_taps(), 2, what);
+      if (error_count != errors_before)
+        missed++;
+      note($sformatf("%s ... %s", what, error_count == errors_before ? "ok" : "FAILED"));
+    end
+    note($sformatf("APB reset across a waiting CIR read ... %0d of %0d rounds failed", missed, CUT_ROUNDS));
+  endtask
+
+  // The end of an accumulation is one event in STATUS
+  task automatic test_status_slot();
+    logic [31:0] status;
+    realtime due;
+    int old_slot;
+    int errors_before;
+    int missed;
+    int first_armed;
+    int first_ended;
+    string what;
+
+    load_case("sym_min");
+    configure_case();
+    missed = 0;
+    first_armed = 0;
+    first_ended = 0;
+    for (int round = 0; round < SLOT_ROUNDS; round++) begin
+      errors_before = error_count;
+      prepare_case("sym_min", 1'b0);
+      old_slot = readout_slot_model;
+      start_burst();
+      due = last_beat_due();
+
+      // Two reads, the first stepped across the end of the accumulation
+      read_status_from(due + SLOT_FROM_NS + ORDER_STEP_NS * round, 2);
+      wait_burst_end();
+      check_last_beat(due, $sformatf("round %0d", round));
+      foreach (status_words[i]) begin
+        status = status_words[i];
+        what = $sformatf("round %0d, STATUS read taken %0.2f ns after the last beat", round, status_times[i] - due);
+        if (!busy_consistent(status))
+          fail($sformatf("%s: STATUS %h, BUSY is not the OR of bits 0 to 2", what, status));
+        if (status[ST_ARMED]) begin
+          if (status[ST_READOUT_SLOT] !== old_slot[0])
+            fail($sformatf("%s: STATUS %h shows READOUT_SLOT %0d, the slot being accumulated, while ARMED is set",
+                           what, status, status[ST_READOUT_SLOT]));
+          if (status[ST_SEARCHING])
+            fail($sformatf("%s: STATUS %h shows ARMED and SEARCHING together", what, status));
+        end else begin
+          if (status[ST_READOUT_SLOT] === old_slot[0])
+            fail($sformatf("%s: STATUS %h shows ARMED clear with the old READOUT_SLOT %0d", what, status,
+                           old_slot));
+          if (!status[ST_SEARCHING] && !status[ST_DONE])
+            fail($sformatf("%s: STATUS %h shows ARMED clear before SEARCHING is set", what, status));
+        end
+      end
+      if (status_words[0][ST_ARMED])
+        first_armed++;
+      else
+        first_ended++;
+      if (status_words[1][ST_ARMED])
+        fail($sformatf("round %0d: STATUS %h, still ARMED %0.2f ns after the last beat", round, status_words[1],
+                       status_times[1] - due));
+
+      finish_case(2, 1'b1);
+      if (error_count != errors_before)
+        missed++;
+      note($sformatf("round %0d, STATUS %h at %0.2f ns and %h at %0.2f ns after the last beat ... %s", round,
+                     status_words[0], status_times[0] - due, status_words[1], status_times[1] - due,
+                     error_count == errors_before ? "ok" : "FAILED"));
+    end
+
+    // The sweep is of use only if the first read falls on both sides of the event
+    if (first_armed == 0 || first_ended == 0)
+      fail($sformatf("the first read showed ARMED in %0d rounds and the end in %0d, so it never crossed the event",
+                     first_armed, first_ended));
+    note($sformatf("end of accumulation ... %0d of %0d rounds failed", missed, SLOT_ROUNDS));
+  endtask
+
+  // The end of a search is one event in STATUS
+  task automatic test_status_done();
+    logic [31:0] status;
+    logic [63:0] records [$];
+    realtime due;
+    realtime search_ns [2];
+    logic [7:0] factor [2];
+    int old_components;
+    bit old_first_path;
+    int choice;
+    int errors_before;
+    int missed;
+    int first_searching;
+    int first_ended;
+    string what;
+
+    // Two threshold factors, so that each search changes COMPONENTS and FIRST_PATH_VALID
+    load_case("sym_min");
+    configure_case();
+    factor = '{setting_model[6][7:0], 8'd255};
+    missed = 0;
+    first_searching = 0;
+    first_ended = 0;
+    for (int round = 0; round < DONE_ROUNDS; round++) begin
+      errors_before = error_count;
+      status_words.delete();
+      choice = round % 2;
+      write_setting(6, {24'd0, factor[choice]});
+      prepare_case("sym_min", 1'b0);
+      old_components = components_model;
+      old_first_path = first_path_model;
+      start_burst();
+      due = last_beat_due();
+
+      // The first round of each factor measures the search, later ones read STATUS across its end
+      if (round >= 2)
+        read_status_from(due + search_ns[choice] + DONE_FROM_NS + ORDER_STEP_NS * round, 2);
+      wait_burst_end();
+      check_last_beat(due, $sformatf("round %0d", round));
+      readout_slot_model = 1 - readout_slot_model;
+      collect_report(case_first_record, records);
+      what = $sformatf("round %0d, threshold factor %0d", round, factor[choice]);
+      check_record_sequence(records, what);
+      if (choice == 0)
+        compare_records(records, what);
+      model_from_records(records);
+      if (round < 2)
+        search_ns[choice] = measured_cycles * core_period();
+      if (round == 1 && components_model == old_components && first_path_model == old_first_path)
+        fail($sformatf("both threshold factors find %0d components, so new results cannot be told from old",
+                       components_model));
+
+      foreach (status_words[i]) begin
+        status = status_words[i];
+        what = $sformatf("round %0d, STATUS read taken %0.2f ns before the last record", round,
+                         due + search_ns[choice] - status_times[i]);
+        if (!busy_consistent(status))
+          fail($sformatf("%s: STATUS %h, BUSY is not the OR of bits 0 to 2", what, status));
+        if (status[ST_ARMED])
+          fail($sformatf("%s: STATUS %h shows ARMED after the last beat", what, status));
+        else if (status[ST_SEARCHING]) begin
+          if (status[ST_DONE])
+            fail($sformatf("%s: STATUS %h shows DONE while SEARCHING is set", what, status));
+          if (status[20:16] !== 5'(old_components) || status[ST_FIRST_PATH] !== old_first_path)
+            fail($sformatf("%s: STATUS %h shows the new COMPONENTS %0d or FIRST_PATH_VALID %0d while SEARCHING is set",
+                           what, status, status[20:16], status[ST_FIRST_PATH]));
+        end else begin
+          if (!status[ST_DONE])
+            fail($sformatf("%s: STATUS %h shows the search ended (SEARCHING clear) with DONE clear", what, status));
+          if (status[20:16] !== 5'(components_model) || status[ST_FIRST_PATH] !== first_path_model)
+            fail($sformatf("%s: STATUS %h shows SEARCHING clear with COMPONENTS %0d and FIRST_PATH_VALID %0d, expected %0d and %0d",
+                           what, status, status[20:16], status[ST_FIRST_PATH], components_model, first_path_model));
+        end
+      end
+      if (round >= 2) begin
+        if (status_words[0][ST_SEARCHING])
+          first_searching++;
+        else
+          first_ended++;
+        if (status_words[1][ST_SEARCHING])
+          fail($sformatf("round %0d: STATUS %h, still SEARCHING at the last read", round, status_words[1]));
+      end
+      reg_expect(ADDR_STATUS, status_expected(0, 0, 0, 1, 0, 0), $sformatf("round %0d: STATUS", round),
+                 ~STATUS_FLAGS | (1 << ST_DONE));
+
+      if (error_count != errors_before)
+        missed++;
+      if (round < 2)
+        note($sformatf("round %0d, factor %0d ... %0d components, last record %0.1f ns after the last beat", round,
+                       factor[choice], components_model, search_ns[choice]));
+      else
+        note($sformatf("round %0d, factor %0d, STATUS %h and %h from %0.2f ns before the last record ... %s", round,
+                       factor[choice], status_words[0], status_words[1], due + search_ns[choice] - status_times[0],
+                       error_count == errors_before ? "ok" : "FAILED"));
+    end
+    write_setting(6, {24'd0, factor[0]});
+
+    if (first_searching == 0 || first_ended == 0)
+      fail($sformatf("the first read showed SEARCHING in %0d rounds and the end in %0d, so it never crossed the event",
+                     first_searching, first_ended));
+    note($sformatf("end of search ... %0d of %0d rounds failed", missed, DONE_ROUNDS));
+  endtask
+
+  // An abort by the correlator reset is one event in STATUS
+  task automatic test_status_abort();
+    logic [31:0] status;
+    realtime offset;
+    int errors_before;
+    int missed;
+    int seen_armed;
+    int seen_aborted;
+    string what;
+
+    load_case("sym_min");
+    configure_case();
+    missed = 0;
+    seen_armed = 0;
+    seen_aborted = 0;
+    for (int round = 0; round < ABORT_ROUNDS; round++) begin
+      errors_before = error_count;
+      offset = 0.43 + 1.0 * round - apb_period();
+      prepare_case("sym_min", 1'b0);
+      start_burst();
+      wait (beats_offered >= 10 + round % 21);
+
+      // A STATUS read with the correlator reset stepped across its core sample
+      // The read is set up one APB cycle after the reference edge, so that the
+      // reset can also come before it.
+      records_at_reset = records_taken.size();
+      fork
+        begin
+          @(negedge apb_pclk);
+          reg_read(ADDR_STATUS, status);
+        end
+        begin
+          @(negedge apb_pclk);
+          #(offset + apb_period());
+          pulse_corr_reset();
+        end
+      join
+      what = $sformatf("round %0d, correlator reset at %0.2f ns from the setup of a STATUS read, %0d beats in", round,
+                       offset, 10 + round % 21);
+      if (!busy_consistent(status))
+        fail($sformatf("%s: STATUS %h, BUSY is not the OR of bits 0 to 2", what, status));
+      if (status[ST_SEARCHING] || status[ST_DONE])
+        fail($sformatf("%s: STATUS %h shows a search", what, status));
+      if (!status[ST_ARMED] && !status[ST_ABORTED])
+        fail($sformatf("%s: STATUS %h shows neither ARMED nor ABORTED", what, status));
+      else if (status[ST_ARMED] && status[ST_ABORTED])
+        fail($sformatf("%s: STATUS %h shows ARMED and ABORTED together", what, status));
+      else if (status[ST_ARMED])
+        seen_armed++;
+      else
+        seen_aborted++;
+
+      // Aborted, with no search and the readout slot kept
+      wait_burst_end();
+      wait_core_cycles(10);
+      reg_expect(ADDR_STATUS, status_expected(0, 0, 0, 0, 0, 1), {what, ": STATUS after the abort"});
+      wait_core_cycles(200);
+      expect_no_records_since(records_at_reset, what);
+      clear_flags();
+      if (error_count != errors_before)
+        missed++;
+      note($sformatf("%s: STATUS %h ... %s", what, status, error_count == errors_before ? "ok" : "FAILED"));
+    end
+
+    if (seen_armed == 0 || seen_aborted == 0)
+      fail($sformatf("the racing read showed ARMED in %0d rounds and ABORTED in %0d, so it never crossed the abort",
+                     seen_armed, seen_aborted));
+    note($sformatf("abort by the correlator reset ... %0d of %0d rounds failed", missed, ABORT_ROUNDS));
+  endtask
+
+  // Order tests that one entry of the run list can take in turn
+  string order_test_names [4] = '{"apb_reset_cut", "status_slot", "status_done", "status_abort"};
+  string order_tests [$];
+
+  // Split a comma-separated list of order tests, false if a name is unknown
+  function automatic bit take_order_tests(string list);
+    string name;
+    bit found;
+    order_tests.delete();
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        found = 1'b0;
+        foreach (order_test_names[j])
+          if (order_test_names[j] == name)
+            found = 1'b1;
+        if (!found) begin
+          order_tests.delete();
+          return 1'b0;
+        end
+        order_tests.push_back(name);
+        name = "";
+      end else
+        name = {name, list.substr(i, i)};
+    end
+    return 1'b1;
+  endfunction
+
   // Main
 
   bit reset_done = 1'b0;
@@ -2118,6 +2550,8 @@ module cir_top_tb;
     foreach (test_names[i])
       if (test_names[i] == test_name)
         known = 1'b1;
+    if (!known)
+      known = take_order_tests(test_name);
     $display("%s: start, seed %0d, core clock %0d ps", test_name, seed, core_high_ps + core_low_ps);
     if (!known) begin
       fail($sformatf("unknown test %s", test_name));
@@ -2226,6 +2660,26 @@ module cir_top_tb;
     end
     $finish;
   endtask
+
+  // Order tests of a list run in turn, each under its own name
+  initial begin : run_order_tests
+    string list;
+    wait (reset_done);
+    if (order_tests.size() > 0) begin
+      list = test_name;
+      foreach (order_tests[i]) begin
+        test_name = order_tests[i];
+        case (test_name)
+          "apb_reset_cut": test_apb_reset_cut();
+          "status_slot": test_status_slot();
+          "status_done": test_status_done();
+          default: test_status_abort();
+        endcase
+      end
+      test_name = list;
+      finish_run();
+    end
+  end
 
   // Watchdog
   initial begin : watchdog
