@@ -125,12 +125,14 @@ check_placement
 
 # Repair timing on the global routes
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance
-# that the flow estimates, so loads are held 12% under their limit.
+# that the flow estimates, so loads are held 12% under their limit. The
+# setup repair takes the tool options of this step, which keep it to the
+# cells of failing paths.
 set routed_cap_margin 12
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -cap_margin $routed_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}[tool_options repair_timing_global_routes]
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental} message]} {
