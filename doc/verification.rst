@@ -80,8 +80,8 @@ Verilator, and each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
        in 1 ns across an abort by ``corr_rst_n``, each of which must show as
        one event
 
-A ``+test=`` argument may list these four order tests, separated by
-commas, since the sign-off takes at most twelve runs. You can also run
+A ``+test=`` argument may list these order tests, separated by commas,
+since the sign-off takes at most twelve runs. You can also run
 each one alone by its name. The ``STATUS`` reads of ``status_slot`` and
 ``status_done`` are placed by stretching one low phase of ``apb_pclk``,
 so that a read can start at any offset from an event in the core.
@@ -99,9 +99,11 @@ read and written in one cycle, and that ``report_data`` is zero while
 Revisions
 ---------
 
-Each revision's patch replaces the bench's case folder and adds one run,
-so each revision's bench has thirteen runs, one more than the sign-off
-takes. The eco1 bench reads
+Each revision's patch replaces the bench's case folder and adds its own
+test to the list of order tests, so each bench keeps twelve runs, the
+most that the sign-off takes; the test also runs alone by its name. In
+the list, eco2's test starts with a core reset, since it first checks the
+reset values. The eco1 bench reads
 ``tests/cases/eco1/``, the base cases with expectations under the two-tap
 rule, and its ``crossing`` run plays the directed cases (isolated taps,
 pairs in a word, across a word and across a group, a pair that leaves the

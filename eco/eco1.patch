@@ -1,3 +1,15 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -78,7 +78,7 @@
+       "+test=edges",
+       "+test=arming",
+       "+test=readout",
+-      "+test=apb_reset_cut,status_slot,status_done,status_abort",
++      "+test=apb_reset_cut,status_slot,status_done,status_abort,crossing",
+       "+test=reset_core",
+       "+test=reset_corr",
+       "+test=reset_apb",
 diff -ruN a/rtl/cir_crossing_test.sv b/rtl/cir_crossing_test.sv
 --- a/rtl/cir_crossing_test.sv
 +++ b/rtl/cir_crossing_test.sv
@@ -22,19 +34,6 @@ diff -ruN a/rtl/cir_crossing_test.sv b/rtl/cir_crossing_test.sv
    end
  
  endmodule
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -82,7 +82,8 @@
-       "+test=reset_corr",
-       "+test=reset_apb",
-       "+test=reset_all",
--      "+test=stress"
-+      "+test=stress",
-+      "+test=crossing"
-     ]
-   },
-   "spec": "doc/plan.rst",
 diff -ruN a/tb/cir_tb_pkg.sv b/tb/cir_tb_pkg.sv
 --- a/tb/cir_tb_pkg.sv
 +++ b/tb/cir_tb_pkg.sv
@@ -157,7 +156,17 @@ diff -ruN a/tb/cir_top_tb.sv b/tb/cir_top_tb.sv
    // Random APB traffic during measurements
  
    bit stress_on = 1'b0;
-@@ -2103,8 +2151,9 @@
+@@ -2505,7 +2553,8 @@
+   endtask
+ 
+   // Order tests that one entry of the run list can take in turn
+-  string order_test_names [4] = '{"apb_reset_cut", "status_slot", "status_done", "status_abort"};
++  string order_test_names [5] = '{"apb_reset_cut", "status_slot", "status_done", "status_abort",
++                                  "crossing"};
+   string order_tests [$];
+ 
+   // Split a comma-separated list of order tests, false if a name is unknown
+@@ -2535,8 +2584,9 @@
    // Main
  
    bit reset_done = 1'b0;
@@ -169,11 +178,10 @@ diff -ruN a/tb/cir_top_tb.sv b/tb/cir_top_tb.sv
  
    initial begin : main
      bit known;
-@@ -2215,6 +2264,14 @@
-       finish_run();
+@@ -2650,6 +2700,14 @@
      end
    end
-+
+ 
 +  initial begin : run_crossing
 +    wait (reset_done);
 +    if (test_name == "crossing") begin
@@ -181,6 +189,15 @@ diff -ruN a/tb/cir_top_tb.sv b/tb/cir_top_tb.sv
 +      finish_run();
 +    end
 +  end
- 
++
    task automatic finish_run();
      apb_idle(4);
+     if (error_count + pass_errors + report_errors + apb_errors == 0)
+@@ -2673,6 +2731,7 @@
+           "apb_reset_cut": test_apb_reset_cut();
+           "status_slot": test_status_slot();
+           "status_done": test_status_done();
++          "crossing": test_crossing();
+           default: test_status_abort();
+         endcase
+       end

@@ -1,3 +1,15 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -78,7 +78,7 @@
+       "+test=edges",
+       "+test=arming",
+       "+test=readout",
+-      "+test=apb_reset_cut,status_slot,status_done,status_abort",
++      "+test=apb_reset_cut,status_slot,status_done,status_abort,saturation",
+       "+test=reset_core",
+       "+test=reset_corr",
+       "+test=reset_apb",
 diff -ruN a/rtl/cir_registers.sv b/rtl/cir_registers.sv
 --- a/rtl/cir_registers.sv
 +++ b/rtl/cir_registers.sv
@@ -42,7 +54,7 @@ diff -ruN a/rtl/cir_registers.sv b/rtl/cir_registers.sv
 diff -ruN a/rtl/cir_top.sv b/rtl/cir_top.sv
 --- a/rtl/cir_top.sv
 +++ b/rtl/cir_top.sv
-@@ -254,6 +254,7 @@
+@@ -255,6 +255,7 @@
      .armed                  (armed),
      .readout_slot           (readout_slot),
      .aborted                (aborted),
@@ -50,19 +62,6 @@ diff -ruN a/rtl/cir_top.sv b/rtl/cir_top.sv
      .cir_rd_req             (cir_rd_req),
      .cir_rd_tap             (cir_rd_tap),
      .cir_rd_done            (cir_rd_done),
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -82,7 +82,8 @@
-       "+test=reset_corr",
-       "+test=reset_apb",
-       "+test=reset_all",
--      "+test=stress"
-+      "+test=stress",
-+      "+test=saturation"
-     ]
-   },
-   "spec": "doc/plan.rst",
 diff -ruN a/tb/cir_tb_pkg.sv b/tb/cir_tb_pkg.sv
 --- a/tb/cir_tb_pkg.sv
 +++ b/tb/cir_tb_pkg.sv
@@ -410,7 +409,17 @@ diff -ruN a/tb/cir_top_tb.sv b/tb/cir_top_tb.sv
    // Random APB traffic during measurements
  
    bit stress_on = 1'b0;
-@@ -2103,8 +2347,9 @@
+@@ -2505,7 +2749,8 @@
+   endtask
+ 
+   // Order tests that one entry of the run list can take in turn
+-  string order_test_names [4] = '{"apb_reset_cut", "status_slot", "status_done", "status_abort"};
++  string order_test_names [5] = '{"apb_reset_cut", "status_slot", "status_done", "status_abort",
++                                  "saturation"};
+   string order_tests [$];
+ 
+   // Split a comma-separated list of order tests, false if a name is unknown
+@@ -2535,8 +2780,9 @@
    // Main
  
    bit reset_done = 1'b0;
@@ -422,11 +431,10 @@ diff -ruN a/tb/cir_top_tb.sv b/tb/cir_top_tb.sv
  
    initial begin : main
      bit known;
-@@ -2215,6 +2460,14 @@
-       finish_run();
+@@ -2650,6 +2896,14 @@
      end
    end
-+
+ 
 +  initial begin : run_saturation
 +    wait (reset_done);
 +    if (test_name == "saturation") begin
@@ -434,6 +442,19 @@ diff -ruN a/tb/cir_top_tb.sv b/tb/cir_top_tb.sv
 +      finish_run();
 +    end
 +  end
- 
++
    task automatic finish_run();
      apb_idle(4);
+     if (error_count + pass_errors + report_errors + apb_errors == 0)
+@@ -2673,6 +2927,11 @@
+           "apb_reset_cut": test_apb_reset_cut();
+           "status_slot": test_status_slot();
+           "status_done": test_status_done();
++          "saturation": begin
++            pulse_core_reset();
++            wait_core_ready();
++            test_saturation();
++          end
+           default: test_status_abort();
+         endcase
+       end
