@@ -86,10 +86,16 @@ the two-tap rule. The die, core, macros, pins and power grid are the same
 in all three.
 
 These figures are release 1.2's, the current release. The layouts of
-release 1.3 (run r20, commit bbc749f) have the same ports, pins, outline,
-macros and grid and 4.3% less cell area, and give setup +0.093 ns, hold
-+0.046 ns at the fast corner and 20.04 to 20.08 mW on the three
+release 1.3 (run r22, commit 42d3964) have the same ports, pins, outline,
+macros and grid and 4.5% less cell area, and give setup +0.084 to +0.086
+ns, hold +0.023 to +0.024 ns at the fast corner (the scan enable in shift
+mode; +0.052 ns in the functional mode) and 20.36 to 20.40 mW on the three
 revisions; they are not released, since release 1.3's area goal is open.
+Release 1.3 also mends the APB handshake after an APB reset, the order of
+``STATUS`` fields at the end of an accumulation, a search or an abort, and
+two reset-domain crossings (interface document, sections APB and Resets),
+so software written for release 1.2 sees no change except that these
+cases now behave as specified.
 
 The kit's DRC decks with their extra rules, which a release of this size
 leaves out of the sign-off, gave no marker on the final GDS of any of the

@@ -534,14 +534,17 @@ the fit, which take the pair's fan-out tree off the worst path
 repair (1,046,510 and 1,051,644 um2, both short of the clock), and
 placement estimates raised to what global routing reads (1,032,307 and
 1,039,833 um2). With a tie cell for each short run of macro pins (run
-r20, 551 um2 more) the base comes to 1,014,019 um2, 4.3% below release
-1.2 and 60,319 um2 (6.3%) over the target. The miss stays listed in
-``signoff/pending`` with this figure and cause.
+r20, 551 um2 more) the base came to 1,014,019 um2. With the RTL mends of
+release 1.3, whose netlist is 4,141 um2 larger at the floorplan, and the
+setup repair on the global routes kept to the cells of failing paths (run
+r22), it comes to 1,012,156 um2, 4.5% below release 1.2 and 58,456 um2
+(6.1%) over the target. The miss stays listed in ``signoff/pending`` with
+this figure and cause.
 
-The base fills 44.88% of the core less the macros at the floorplan
-(855,426 um2 of cells in 1,906,162 um2). The 2:1 die that would give 46% at
-this size, with the same margins, is about 2,255 x 1,128 um (a core of
-2,446,645 um2, 1.9% less); the outline of release 1.0 stays as it is (see
+The base fills 45.09% of the core less the macros at the floorplan
+(859,567 um2 of cells in 1,906,162 um2, run r22). The 2:1 die that would
+give 46% at this size, with the same margins, is about 2,259 x 1,130 um (a
+core of 2,455,647 um2, 1.5% less); the outline of release 1.0 stays as it is (see
 Floorplan).
 
 Memories
@@ -1043,6 +1046,12 @@ For release 1.2 the RTL was opened for the power plan (section Power,
 clocks and test), on the power table of run r13, and is frozen again at
 commit a1f41bf. The change adds clock gates and four flops and changes
 no function at the ports.
+
+For release 1.3 the RTL was opened to mend four faults found after the
+layout: the APB handshake after an APB reset, ``STATUS`` fields that
+changed one core cycle apart, and two reset-domain crossings (the drop
+counter, the bridge's held transfer). It is frozen again at commit
+3256d19.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
 Metal5 stripes and vertical TopMetal1 stripes, with the supply pins on

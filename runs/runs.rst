@@ -257,6 +257,22 @@ run has a record beside this table.
      -
      -
      -
+   * - r22
+     - 42d3964 (clean checkout)
+     - RTL mends (APB handshake after an APB reset, one-edge STATUS
+       events, reset crossings into the drop counter and the bridge's held
+       transfer) and views read per corner; setup repair on the global
+       routes on failing paths only (trials x22, x23); base, eco1 and eco2
+       with views, SIGNOFF OPEN on each (the cell area goal), 20.39 / 20.36
+       / 20.40 mW
+     - +0.086 / +0.085 / +0.084 (sign-off)
+     - 0
+     - +0.153 / +0.024 (shift; func +0.053) on the base (sign-off)
+     - 0
+     - 0
+     - 71,104 / 71,104 / 71,145 placed, 1,012,156 um2
+     - 45.09%
+     - 2,276 x 1,138
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the
