@@ -273,10 +273,22 @@ run has a record beside this table.
      - 71,104 / 71,104 / 71,145 placed, 1,012,156 um2
      - 45.09%
      - 2,276 x 1,138
+   * - r23
+     - 42d3964, on the r22 layouts
+     - the kit's extra DRC rules on the final GDS of base, eco1 and eco2
+       of run r22: no marker on any
+     -
+     -
+     -
+     -
+     - 0 (extra rules)
+     -
+     -
+     -
 
 Run r04 is the mutant and coverage run of the RTL and has no layout; run
 r07 counts the cells of each unit and has no layout; run r13 shares the
 workload power of run r12 among the register groups; run r16 runs the
 kit's extra DRC rules on run r15's layouts; run r17 reads run r15's layout
-and sign-off outputs; runs r19 and r21 run the extra rules on the layouts
-of runs r18 and r20.
+and sign-off outputs; runs r19, r21 and r23 run the extra rules on the layouts
+of runs r18, r20 and r22.

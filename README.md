@@ -146,7 +146,7 @@ The sign-off command runs the kit's main DRC decks without the extra
 rules at a release of this size. The extra rules (the sign-off command's
 `drc` check with `[decks] extra_rules = true`, `-D variant=extra_rules`)
 ran on the final GDS of all three revisions outside the sign-off run
-(run r23, at 4 threads): no marker on the base,
+(run r23, about 127 minutes each at 4 threads): no marker on the base,
 eco1 or eco2.
 
 Targets and results: ECOs
