@@ -268,7 +268,9 @@ by a request and acknowledge handshake, so a transfer takes four to six
 less than four cycles after the previous transfer ended, since that
 handshake must first return to zero. A read of the CIR can wait
 longer, because it uses only core cycles in which the accumulator has no
-beat to process (at least one core cycle in every twelve).
+beat to process (at least one core cycle in every twelve). So can the
+first transfer after an APB reset that cut a CIR read short, since the core
+first ends that read.
 
 A transfer ends with ``apb_pslverr`` high, and changes nothing, in these
 cases:
