@@ -604,5 +604,10 @@ base; it was not part of that review.
      - Tried, not kept: the channel buffer fed from the leaf's own input
        net, so that the sinks see one stage in place of two, gave
        1,023,913 um2 at +0.032 ns against 1,013,468 um2 at +0.033 ns
-       (trial x19). Open; the late launch is paid for in repair area.
-     - Run r20, trial x19.
+       (trial x19). Open. On run r22's layout the worst setup paths of
+       the flow (+0.04 ns) and of sign-off's slow corner (+0.086 ns) start
+       at the residual store's capture register
+       ``g_capture[3].data[13]``, not at these selects; their clock
+       arrival was not measured there.
+     - Run r20, trial x19; run r22, the flow's final setup report and
+       sign-off's slow-corner setup report.

@@ -194,11 +194,13 @@ weaknesses, or in the run records:
   their length only (design review, row A2).
 - Four of the template fit's lane-tap select registers stand between two
   stacked residual banks, on a channel clock buffer below their leaf, and
-  their clock arrives 0.19 ns after the other twelve; they launch the
-  flow's worst path, and the repair pays for it in area. Feeding the
-  channel buffer from a stage higher came out larger (design review, row
-  A6; run r20, trial x19). This was not measured again on run r22's
-  layout.
+  their clock arrived 0.19 ns after the other twelve in run r18, where
+  they launched the flow's worst path. Feeding the channel buffer from a
+  stage higher came out larger (design review, row A6; run r20, trial
+  x19). On run r22's layout they launch neither the flow's worst path nor
+  sign-off's: both start at the residual store's capture register
+  `g_capture[3].data[13]` (+0.04 ns in the flow, +0.086 ns at sign-off's
+  slow corner). Their clock arrival was not measured on that layout.
 - The thinnest hold margin is the scan enable's path into the APB
   bridge's held response in shift mode at the fast corner: +0.024 ns at
   sign-off. The project's scan enable report, on the flow's extraction,
